@@ -24,3 +24,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.03]
+
+# outline at the 53% starting utilization, fixed at RTL freeze:
+# 188.136 x 118.26 um
+[[goal]]
+figure = "die_area_um2"
+max = 22250

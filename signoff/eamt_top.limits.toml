@@ -64,3 +64,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# die at RTL freeze: four slice outlines, channels of at most 12 um and the
+# south strip, 209.736 x 574.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 120510
