@@ -33,11 +33,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # test mode
 if {$mode eq "func"} {
-  # test controls are held low in functional operation
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # scan enable is held low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # scan shift holds test mode and scan enable high
-  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  # scan shift holds scan enable high
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -45,7 +45,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
-set inputs [get_ports {key_valid key_addr* key_family key_role key_tag* tw_* rst_n test_mode scan_en scan_in*}]
+set inputs [get_ports {key_valid key_addr* key_family key_role key_tag* tw_* rst_n scan_en scan_in*}]
 set outputs [all_outputs]
 
 if {$mode eq "shift"} {
@@ -55,14 +55,19 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 3050 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 } else {
-  # keys: 450 ps at the top, plus 50 ps for the top's port buffer and the west channel
-  set_input_delay {*}$outside -max 500 [get_ports {key_valid key_addr* key_family key_role key_tag*}]
+  # Keys: 450 ps at the top in the base revision and 550 ps in the ECO
+  # revision, plus 50 ps for the top's port buffer and the west channel. The
+  # slice is frozen in the ECO revision, so it is closed against the larger.
+  set_input_delay {*}$outside -max 600 [get_ports {key_valid key_addr* key_family key_role key_tag*}]
   set_input_delay {*}$outside -min 0 [get_ports {key_valid key_addr* key_family key_role key_tag*}]
   set_output_delay {*}$outside -max 450 [get_ports key_ready]
   set_output_delay {*}$outside -min 0 [get_ports key_ready]
 
-  # results: 400 ps at the top, plus 50 ps for the east channel and the top's port buffer
-  set_output_delay {*}$outside -max 450 [get_ports res_*]
+  # Results: 400 ps at the top plus 50 ps for the channel and port buffer in
+  # the base revision. In the ECO revision the 500 ps at the top, the route
+  # to the north edge (200 ps) and the port buffer (50 ps) leave the slice
+  # 750 ps outside, and the frozen slice is closed against that.
+  set_output_delay {*}$outside -max 750 [get_ports res_*]
   set_output_delay {*}$outside -min 0 [get_ports res_*]
 
   # table-write bus and reset: a top register in the channel beside the slice,
@@ -70,9 +75,9 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max 300 [get_ports {tw_* rst_n}]
   set_input_delay {*}$outside -min 0 [get_ports {tw_* rst_n}]
 
-  # test controls and scan: top ports, as the keys
-  set_input_delay {*}$outside -max 500 [get_ports {test_mode scan_en scan_in*}]
-  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+  # scan: top ports, as the keys in the base revision
+  set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in*}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
   set_output_delay {*}$outside -max 450 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 }

@@ -3,6 +3,7 @@ module eamt_hairpin
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_next,
 
   input  logic          done,
   input  logic          reenter,
@@ -33,30 +34,20 @@ module eamt_hairpin
   assign reentry_tag = tag;
   assign reentry_version = version;
 
-  // result register
-  logic result_valid;
+  // result registers
+  // Each result flop also takes the slice's rst_n input, the value that the
+  // reset register takes at the same edge, so that the port drops in the first
+  // cycle of reset straight from a flop, with no gate between flop and pin.
+  logic enabled;
+
+  assign enabled = rst_n && rst_n_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= done;
-    end
-  end
-
-  logic [1:0] result_code;
-  logic result_hairpin;
-
-  always_ff @(posedge clk) begin
+    res_valid <= done && enabled;
     res_addr <= addr;
     res_tag <= tag;
-    result_code <= done && rst_n ? code : CODE_MISS;
-    result_hairpin <= done && hairpin && rst_n;
+    res_code <= done && enabled ? code : CODE_MISS;
+    res_hairpin <= done && hairpin && enabled;
   end
-
-  // gated by the reset like res_valid, so that an idle port shows no code
-  assign res_valid = result_valid && rst_n;
-  assign res_code = rst_n ? result_code : CODE_MISS;
-  assign res_hairpin = result_hairpin && rst_n;
 
 endmodule

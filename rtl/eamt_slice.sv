@@ -25,16 +25,15 @@ module eamt_slice
   input  logic [7:0]   tw_addr,
   input  logic [95:0]  tw_data,
 
-  // test_mode and scan_in reach the cells that scan insertion adds
+  // scan_in reaches the cells that scan insertion adds
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_en,
   output logic [3:0]   scan_out
 );
 
-  // reset register; it resets every flop and gates the ports
+  // reset register
   logic reset_n;
 
   always_ff @(posedge clk) begin
@@ -252,6 +251,7 @@ module eamt_slice
   eamt_hairpin u_hairpin (
     .clk(clk),
     .rst_n(reset_n),
+    .rst_n_next(rst_n),
     .done(done),
     .reenter(reenter),
     .reenter_next(reenter_next),

@@ -300,7 +300,6 @@ module eamt_top (
     .tw_target(tw_target[0]),
     .tw_addr(tw_addr[0]),
     .tw_data(tw_data[0]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0])
@@ -327,7 +326,6 @@ module eamt_top (
     .tw_target(tw_target[1]),
     .tw_addr(tw_addr[1]),
     .tw_data(tw_data[1]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4])
@@ -354,7 +352,6 @@ module eamt_top (
     .tw_target(tw_target[2]),
     .tw_addr(tw_addr[2]),
     .tw_data(tw_data[2]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8])
@@ -381,7 +378,6 @@ module eamt_top (
     .tw_target(tw_target[3]),
     .tw_addr(tw_addr[3]),
     .tw_data(tw_data[3]),
-    .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12])

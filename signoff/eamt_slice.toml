@@ -42,13 +42,21 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The slice is frozen in the ECO revision, so its keys and results are held
+# to that revision's budgets, the larger in the specification's table.
+[[timing.port]]
+name = ["key_valid", "key_addr*", "key_family", "key_role", "key_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the slice's resets are synchronous and its clock gates take scan_en, so no cell reads test_mode; the port is an open item of the interface"

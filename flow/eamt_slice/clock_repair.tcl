@@ -2,7 +2,33 @@ source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
 attach_macro_clocks
-buffer_clock_port clk BUFx24_ASAP7_75t_L
+buffer_clock_port clk BUFx24_ASAP7_75t_SL
+
+# The tree's root buffer sits beside the first level's and drives only that
+# one. Behind the port buffer, whose wire already reaches it, it is a stage
+# of about 45 ps that every register pays, so the first level takes the
+# port buffer's net directly.
+set block [ord::get_db_block]
+set port_net [$block findNet clknet_port_clk]
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set root [$iterm getInst]
+  set root_net [[$root findITerm Y] getNet]
+  set loads {}
+  foreach load [$root_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set load [lindex $loads 0]
+  puts "bypassing [$root getName] to [[$load getInst] getName]"
+  $load disconnect
+  $load connect $port_net
+  $iterm disconnect
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+}
 
 # The wire from the port buffer at the southwest corner to the roots of the
 # tree is about 150 um long. It is routed 0.12 um wide on M4 and M5 and
@@ -17,10 +43,10 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 
-# Both sign-off modes hold scan_en and test_mode constant, so no path from
-# them is timed there. Left in, their hold checks at every scan flop's SE pin
-# took over 6,000 buffers at a 20 ps margin without converging (RSZ-0060).
-set_false_path -from [get_ports {scan_en test_mode}]
+# Both sign-off modes hold scan_en constant, so no path from it is timed
+# there. Left in, its hold checks at every scan flop's SE pin took over
+# 6,000 buffers at a 20 ps margin without converging (RSZ-0060).
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 foreach scene {SS FF} {

@@ -14,7 +14,7 @@ place_edge_pins [ports_in_order res_addr res_tag res_code res_hairpin res_valid]
 
 # table writes, reset and scan on the south edge, below the west end
 place_edge_pins [ports_in_order rst_n tw_valid tw_hold tw_copy tw_swap tw_target tw_addr tw_data \
-  test_mode scan_en scan_in scan_out] south 2.0 [expr {$west_end - 2.0}] M5
+  scan_en scan_in scan_out] south 2.0 [expr {$west_end - 2.0}] M5
 
 set missing [unplaced_ports]
 if {[llength $missing]} {
