@@ -61,7 +61,7 @@ slice-floorplan: $(SLICE)/2_floorplan.odb
 
 # eamt_slice placement: global placement, scan stitching, repair, detailed placement
 $(SLICE)/place.stamp: $(SLICE)/floorplan.stamp $(FLOW_MK_DIR)/eamt_slice/place.mk \
-		$(FLOW_MK_DIR)/eamt_slice/stitch.tcl $(FLOW_MK_DIR)/global_connect.tcl FORCE
+		$(addprefix $(FLOW_MK_DIR)/eamt_slice/,result_registers.tcl stitch.tcl) $(FLOW_MK_DIR)/global_connect.tcl FORCE
 	$(stamp)
 
 $(SLICE)/3_place.odb: $(SLICE)/place.stamp | $(SLICE)/2_floorplan.odb

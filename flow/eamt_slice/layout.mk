@@ -13,11 +13,14 @@ export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
-# Clock tree of LVT buffers. The strong root drives the long wire from the
-# clock pin at the southwest corner, and clusters of 30 sinks, against the
-# default 20, take one level out of the register tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+# Clock tree of SLVT buffers. Every register pays each tree stage, so the
+# faster flavour cuts insertion and spread alike, and the tree's few hundred
+# buffers are a small part of the 28% that SLVT may take. The strong root
+# drives the long wire from the clock pin at the southwest corner, and
+# clusters of 30 sinks, against the default 20, take one level out of the
+# register tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+                  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -balance_levels
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl
 

@@ -8,6 +8,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/result_registers.tcl
+
 # repair buffers join the supply nets
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
