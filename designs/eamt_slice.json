@@ -61,7 +61,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb_rules",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_reload"
     ],
     "timescale": "1ns/1ps"
   },

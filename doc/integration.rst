@@ -70,6 +70,33 @@ chain 16 holds the top's ``clk`` registers and chain 17 its ``pclk`` registers.
 Each chain's order and polarity are those of the delivered netlist. In
 functional operation ``test_mode`` and ``scan_en`` are low.
 
+The longest chain sets the number of shift cycles that loads one pattern and
+unloads the last. The chain lengths below were traced by
+``scripts/scan_chains.py`` through the routed netlists of both levels of commit
+be1f964.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 4N and 4N + 2, slice N
+     - ``clk``
+     - 1,608
+   * - 4N + 1 and 4N + 3, slice N
+     - ``clk``
+     - 1,609
+   * - 16
+     - ``clk``
+     - 2,359
+   * - 17
+     - ``pclk``
+     - 328
+
+In that netlist chain 16 sets the shift to 2,359 cycles a pattern, which is
+23.6 us at the 10 ns shift clock.
+
 Budgets at the boundary
 -----------------------
 

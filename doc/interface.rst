@@ -34,24 +34,37 @@ Each reset passes a two-stage reset synchronizer (asynchronous assertion,
 synchronous release) and then two ordinary flip-flops of its clock. The output of
 the second ordinary flip-flop is the domain's internal reset. In the ``clk`` domain
 it passes one more register beside each slice and the slice's pin register, and
-that registered copy resets the slice's flip-flops and gates its ``key_ready`` and
-``res_valid``, so that ports and logic enter and leave reset on the same clock
-edge. Only this chain is used for synchronous resets, port gating and clock-gate
-enables.
+that registered copy resets the slice's flip-flops and gates its ``key_ready``.
+The slice's result registers (``res_valid``, ``res_code`` and ``res_hairpin``)
+also take the slice's ``rst_n`` input, which is what the pin register takes at
+the same edge, so the result port clears on the edge at which the pin register
+enters reset, directly from its flip-flops. Ports and logic therefore enter and
+leave reset on the same clock edge. Only this chain is used for synchronous
+resets, port gating and clock-gate enables.
 
 At the lookup ports, ``keyN_ready`` and ``resN_valid`` fall after the fourth rising
 edge of ``clk`` that follows the fall of ``rst_n``, so the fifth edge accepts no key
 and gives no result. ``keyN_ready`` rises after the sixth rising edge that follows
 the rise of ``rst_n``, so the seventh edge is the first that can accept a key. In
 the ``pclk`` domain the APB slave leaves reset after the fourth rising edge of
-``pclk`` that follows the rise of ``presetn``. In ``test_mode`` the synchronizers are
-bypassed and ``rst_n`` and ``presetn`` act as synchronous resets through the two
-ordinary flip-flops, so release comes two edges earlier: the fifth ``clk`` edge
-after ``rst_n`` rises is the first that can accept a key, and the APB slave leaves
-reset after the second ``pclk`` edge after ``presetn`` rises. In ``test_mode``
-``rst_n`` must stay low across at least one rising edge of ``pclk``, because
-without the synchronizer's asynchronous assertion the bridge sees a shorter
-pulse only at the ``clk`` side and stays out of service.
+``pclk`` that follows the rise of ``presetn``.
+
+After ``rst_n`` rises, the bridge serves an access to a ``clk`` register whose
+setup phase is sampled at the sixth rising edge of ``pclk`` that follows the rise,
+or at a later edge, and refuses one whose setup phase is sampled at an earlier
+edge. The count holds at the clock periods above, at which the bridge's ``clk``
+side comes into service less than one ``pclk`` period after the APB side
+releases its copy of the core reset.
+
+In ``test_mode`` the synchronizers are bypassed and ``rst_n`` and ``presetn`` act
+as synchronous resets through the two ordinary flip-flops, so release comes two
+edges earlier: the fifth ``clk`` edge after ``rst_n`` rises is the first that can
+accept a key, the APB slave leaves reset after the second ``pclk`` edge after
+``presetn`` rises, and the bridge serves a ``clk`` register access whose setup
+phase is sampled at the fourth ``pclk`` edge after ``rst_n`` rises or later. In
+``test_mode`` ``rst_n`` must stay low across at least one rising edge of ``pclk``,
+because without the synchronizer's asynchronous assertion the bridge sees a
+shorter pulse only at the ``clk`` side and stays out of service.
 
 Test ports
 ----------
@@ -267,12 +280,16 @@ with the same number of stages to every slice.
    * - ``tw_data``
      - 96
      - the entry's data
-   * - ``test_mode``, ``scan_en``
-     - 1, 1
-     - test controls
+   * - ``scan_en``
+     - 1
+     - high while the chains shift; also enables every clock gate
    * - ``scan_in``, ``scan_out``
      - 4, 4
      - the slice's four scan chains
+
+The slice has no ``test_mode`` port. Its resets are synchronous and its clock
+gates take ``scan_en``, so no cell of the slice would read it. The top's
+``test_mode`` acts only on the top's reset synchronizers.
 
 Table entries
 -------------

@@ -786,8 +786,11 @@ the ASAP7 scan flops have no asynchronous reset.
 
 Each slice receives the core internal reset on its ``rst_n`` port from a top
 register beside the slice and registers it again at the pin. That pin register
-resets every flop of the slice and gates ``key_ready`` and ``res_valid``, so a
-slice's ports and logic change on the same edge. Every clock-gate enable
+resets every flop of the slice and gates ``key_ready``. The result flops take
+the ``rst_n`` port as well as the pin register, so that ``res_valid``,
+``res_code`` and ``res_hairpin`` fall on the same edge as the pin register
+straight from a flop, with no gate between flop and pin. A slice's ports and
+logic therefore change on the same edge. Every clock-gate enable
 includes the reset, so a gated register sees the reset edge (review R6). In
 ``test_mode`` the synchronizers are bypassed and the reset pins act directly as
 synchronous resets. The number of cycles in which a reset is seen at the ports
@@ -859,14 +862,18 @@ east end.
      - west, registered beside the pins
    * - ``res_*``
      - east, north end, registered beside the pins
-   * - ``tw_*``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+   * - ``tw_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
    * - ``clk``
      - west, south end
 
 The result pins sit at the north end of the east edge so that the ECO revision's
-route to the north edge of the die is as short as the outline allows.
+route to the north edge of the die is as short as the outline allows. Each
+result register, the inverter behind its QN output and its port buffer are
+placed beside the pin before legalization, because the ECO revision leaves a
+result 220 ps from the mean clock arrival to the pin (see Port budgets), and
+global placement alone put the tag registers beside the tag delay line, 150 um
+away.
 
 Top
 ~~~
@@ -931,14 +938,26 @@ double-width trunk keep the top's part within 270 ps. The slice's own tree has
 300 ps. The split is checked at SS and FF by timing the hierarchy flat, with
 each level's netlist and parasitics.
 
+Inside the slice, a BUFx24 at the clock pin drives a wide wire (0.12 um on M4
+and M5, 0.16 um on M6) to the first level of the register tree near the middle
+of the slice, and the SRAMs' clock pins hang on the register tree. The tree's
+own root buffer, which the tree builder puts beside the first level, is taken
+out, since the port buffer's wire already reaches that point. The tree's
+buffers are SLVT. Every register pays each stage, so the faster flavour cuts
+insertion and spread together, and the tree's few hundred buffers are a small
+part of the 28% that SLVT may take.
+
 Power
 -----
 
 The static IR-drop limit of 3% per rail is divided between the levels, because
 their drops add. A slice takes 1.0% and the top 2.0%.
 
-The slice grid has M1 rails, M5 straps over the whole slice, denser over the
-SRAMs, and M6 straps, which are the slice's supply pins. M5 crosses both the
+The slice grid has M1 rails, M5 straps over the whole slice at a 2.7 um pitch,
+and M6 straps, which are the slice's supply pins. At a 5.4 um pitch the routed
+slice dropped 1.04% at a clock buffer in a pin channel between two SRAMs,
+4 um from the channel's one pair of straps, so the straps are as dense over the
+logic as over the SRAMs. M5 crosses both the
 horizontal M1 rails and the horizontal M6 straps, so every standard-cell row is
 connected (review R13), and it reaches the SRAMs' M4 supply pins. The top adds
 M7 straps over the whole die at a pitch of at most 20 um, the slices included,
@@ -1207,7 +1226,8 @@ also run once on a planted fault, such as a wrong population count or a write
 into the active version, and must fail there.
 
 ``model/make_cases.py`` writes the test cases in ``tests/cases`` (``basic``,
-``workload``, ``full_table``, ``three_batches`` and ``overlap``), with the
+``workload``, ``full_table``, ``three_batches``, ``overlap`` and the
+hand-made ``reset_reload``), with the
 expected result of every key for every table generation. A unit test checks that
 the cases in the repository are exactly what the generator writes.
 
@@ -1259,6 +1279,11 @@ reset. Its runs are selected by ``+test``.
      - ``basic``
      - release timing with ``test_mode`` high and the reset synchronizers
        bypassed, and a one-cycle ``rst_n`` in mid-traffic
+   * - ``reset_reload``
+     - ``reset_reload``
+     - hand-made batches that software never writes, a core reset between
+       them that must empty a domain root, and the exact ``pclk`` edge at
+       which the bridge serves again after ``rst_n``
 
 The Murphi models ``model/murphi/batch.m`` and ``model/murphi/pipeline.m`` check
 the batch rules and the slice pipeline that applies them, and hold the plans that
@@ -1297,8 +1322,40 @@ RTL freeze
 The RTL is frozen at commit 7202c0d, whose last change registered the counter
 enables beside their clock gates after the top's first clock tree left them
 -368 ps short. Later RTL changes need a reason from a report, a review finding
-or a failing test. One such item is open: no cell of ``eamt_slice`` reads its
-``test_mode`` port, which the slice's sign-off lists as an unread input.
+or a failing test. The following changes have been made since, each for the
+reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``res_valid``, ``res_code`` and ``res_hairpin`` are driven directly by
+       their flops, which also take the slice's ``rst_n`` input (``rst_n_next`` of
+       ``eamt_hairpin``), in place of a gate on the pin register behind the
+       flops. The ports behave as before in every cycle (542c04f).
+     - In sign-off timing of the routed slice at SS, the result path from the pin
+       register through that gate missed the ECO revision's 750 ps output budget
+       by 194.9 ps.
+   * - The slice's ``test_mode`` input is removed, with its constraints and its
+       entry in the slice's sign-off configuration. The top keeps its
+       ``test_mode``, which bypasses its reset synchronizers (542c04f).
+     - The slice's sign-off of its first routed run listed ``test_mode`` as an
+       unread input (runs/slice_backend.rst). No cell of the slice reads it,
+       because the slice's resets are synchronous and its clock gates take
+       ``scan_en``.
+   * - The three slot assertions of ``eamt_key_stage`` start only once the slice
+       has seen its reset, through a flag that only they read. Synthesis removes
+       the flag, and ``make slice-synth`` writes the same netlist
+       (``1_2_yosys.v``) before and after the change.
+     - In the top's sign-off run of be1f964, the gate-level simulation stopped
+       every run at the first clock edge on one of them, from 30 of 40 starts on
+       the synthesized netlist and 20 of 40 on the final one, because they judged
+       the random power-up state before the reset reached the slice. After the
+       change, the gate-level simulation passes every run from all four starts on
+       a synthesized top of the current RTL. The routed top still connects the
+       slices' old ``test_mode`` pins, so its netlist does not build until the
+       top is routed again.
 
 References
 ----------

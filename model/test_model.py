@@ -406,14 +406,16 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(len(slices), 4)
 
     @staticmethod
-    def replay_mismatches(batches, slices, seed):
+    def replay_mismatches(batches, slices, seed, reset_after=None):
         """Keys whose answers differ from a replay of the batches over stale SRAMs."""
         rnd = random.Random(seed)
         image = Image()
         image.levels = [[rnd.getrandbits(64) for _ in range(256)] for _ in range(7)]
         image.results = [rnd.getrandbits(32) for _ in range(256)]
         images = [image.snapshot()]
-        for entries in batches:
+        for number, entries in enumerate(batches):
+            if number == reset_after:
+                image.reset()
             image.apply_batch(entries)
             images.append(image.snapshot())
         wrong = 0
@@ -432,7 +434,8 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(cases, sorted(case.__name__ for case in make_cases.CASES))
         for case in cases:
             batches, slices = make_cases.read_case(os.path.join(root, case))
-            self.assertEqual(self.replay_mismatches(batches, slices, 10), 0, case)
+            reset_after = make_cases.RESET_AFTER.get(case)
+            self.assertEqual(self.replay_mismatches(batches, slices, 10, reset_after), 0, case)
 
     @staticmethod
     def differing_files(fresh, committed):

@@ -74,9 +74,22 @@ module eamt_key_stage
     end
   end
 
+  // The checks start once the slice has seen its reset, because a gate-level
+  // run holds random state until then. Only the checks read this flag, so
+  // synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the hold keeps keys and re-entries away from write slots
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && reentry_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && key_valid && key_ready));
-  assert property (@(posedge clk) disable iff (!rst_n) !(reentry_valid && key_ready));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_valid && reentry_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_valid && key_valid && key_ready));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(reentry_valid && key_ready));
 
 endmodule

@@ -12,6 +12,8 @@ module eamt_top_tb;
   localparam int TEST_RELEASE_EDGE = 5;
   localparam int APB_RELEASE_EDGES = 4;
   localparam int TEST_APB_RELEASE_EDGES = 2;
+  localparam int BRIDGE_EDGE = 6;
+  localparam int TEST_BRIDGE_EDGE = 4;
   localparam int TAGS = 4096;
   localparam int REPORTED_EDGES = 8;
 
@@ -285,6 +287,7 @@ module eamt_top_tb;
   longint reset_rise_edge = -1;
   int release_edge = RELEASE_EDGE;
   int apb_release_edges = APB_RELEASE_EDGES;
+  int bridge_edge = BRIDGE_EDGE;
   bit fall_seen = 1'b0;
   bit quiet_fall = 1'b0;
   bit commit_open = 1'b0;
@@ -716,6 +719,13 @@ module eamt_top_tb;
   longint pclk_cycle = 0;
   longint presetn_rise_edge = 0;
 
+  // rising pclk edges, and their count when rst_n last rose
+  longint pclk_edges = 0;
+  longint rst_n_rise_pclk = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
   always @(negedge pclk) begin
     #4.8;
     pclk_cycle++;
@@ -946,6 +956,7 @@ module eamt_top_tb;
   task automatic core_reset_release();
     rst_n = 1'b1;
     reset_rise_edge = cycle;
+    rst_n_rise_pclk = pclk_edges;
   endtask
 
   task automatic wait_core_released();
@@ -974,6 +985,30 @@ module eamt_top_tb;
       end
     end while (error);
     check_status(status, "in the first access after rst_n");
+  endtask
+
+  // a clk register access set up at the pclk edge bridge_edge after rst_n rose is served, and one
+  // set up an edge earlier is refused
+  task automatic status_at_bridge_edge(input bit early);
+    logic [31:0] status;
+    logic error;
+    longint setup_edge;
+    setup_edge = rst_n_rise_pclk + bridge_edge - longint'(early);
+    if (pclk_edges >= setup_edge - 1) begin
+      fail("bench: pclk edge for the access after rst_n already passed");
+      return;
+    end
+    while (pclk_edges < setup_edge - 1) begin
+      @(posedge pclk);
+      #0.1;
+    end
+    apb_access(1'b0, ADDR_STATUS, 32'h0, status, error);
+    if (early && !error)
+      fail($sformatf("STATUS set up at pclk edge %0d after rst_n rose was served", setup_edge - rst_n_rise_pclk));
+    if (!early && error)
+      fail($sformatf("STATUS set up at pclk edge %0d after rst_n rose was refused", setup_edge - rst_n_rise_pclk));
+    if (!early && !error)
+      check_status(status, "in the first access that the bridge serves after rst_n");
   endtask
 
   task automatic check_counters();
@@ -1271,6 +1306,7 @@ module eamt_top_tb;
     core_reset_release();
     wait_core_released();
     check_key_at_release();
+    status_at_bridge_edge(1'b1);
     status_after_core_reset();
     wait_edges(200);
     stop_traffic();
@@ -1294,7 +1330,7 @@ module eamt_top_tb;
     core_reset_release();
     wait_core_released();
     check_key_at_release();
-    status_after_core_reset();
+    status_at_bridge_edge(1'b0);
     wait_edges(600);
     stop_traffic();
     apb_read_ok(ADDR_STATUS, rdata);
@@ -1365,15 +1401,55 @@ module eamt_top_tb;
     #0.1;
     core_reset_release();
     wait_core_released();
+    status_at_bridge_edge(1'b1);
     wait_edges(200);
     stop_traffic();
     pass_all_keys(0);
+
+    // one-edge rst_n with no traffic
+    @(negedge pclk);
+    #4.9;
+    core_reset_assert();
+    @(posedge clk);
+    #0.1;
+    core_reset_release();
+    wait_core_released();
+    status_at_bridge_edge(1'b0);
 
     // reload and continue
     load_batch(1, 0);
     commit();
     wait_batch_done();
     pass_all_keys(20);
+  endtask
+
+  // The case's results after its third batch take the rst_n before it into account, so after the
+  // reset and a pass on the reset table the generation goes on from the second batch.
+  task automatic run_reset_reload();
+    if (batch_count != 3)
+      fail($sformatf("case %s has %0d batches, the run needs 3", case_name, batch_count));
+    for (int b = 1; b <= 2; b++) begin
+      load_batch(b, 0);
+      commit();
+      wait_batch_done();
+      pass_all_keys(10);
+    end
+
+    #0.41;
+    core_reset_assert();
+    #20.0;
+    core_reset_release();
+    wait_core_released();
+    status_at_bridge_edge(1'b1);
+    status_after_core_reset();
+    pass_all_keys(10);
+
+    for (int s = 0; s < SLICES; s++)
+      generation[s] = 2;
+    load_batch(3, 0);
+    commit();
+    wait_batch_done();
+    pass_all_keys(10);
   endtask
 
   // release just after a falling pclk edge, away from the rising edge that samples presetn
@@ -1593,7 +1669,7 @@ module eamt_top_tb;
     apb_expect(ADDR_STAGE_INDEX, 32'hffff_ffff, 32'h03);
     core_reset_release();
     wait_core_released();
-    status_after_core_reset();
+    status_at_bridge_edge(1'b0);
     check_counters();
     pass_all_keys(0);
     check_counters();
@@ -1622,6 +1698,7 @@ module eamt_top_tb;
       "full_table": case_name = "full_table";
       "three_batches", "reset_apb": case_name = "three_batches";
       "overlap": case_name = "overlap";
+      "reset_reload": case_name = "reset_reload";
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $finish;
@@ -1640,6 +1717,7 @@ module eamt_top_tb;
       test_mode = 1'b1;
       release_edge = TEST_RELEASE_EDGE;
       apb_release_edges = TEST_APB_RELEASE_EDGES;
+      bridge_edge = TEST_BRIDGE_EDGE;
     end
     power_on_reset();
 
@@ -1655,6 +1733,7 @@ module eamt_top_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "apb_rules": run_apb_rules();
+      "reset_reload": run_reset_reload();
       default: ;
     endcase
 
