@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/flat_timing.sh [INSERTION_PS [SKEW_PS]]
+# usage: [FLAT_TOP=DIR FLAT_SLICE=DIR FLAT_OUT=DIR] scripts/flat_timing.sh [INSERTION_PS [SKEW_PS]]
 # limits below the specification's serve the failing case; higher ones are refused
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -50,6 +50,7 @@ for corner in SS FF; do
   FLAT_CORNER=$corner FLAT_WORK=$work FLAT_INSERTION_PS=$insertion FLAT_SKEW_PS=$skew \
     FLAT_TOP_NETLIST=$top/layout/final.v FLAT_SLICE_NETLIST=$slice/layout/final.v \
     FLAT_TOP_SPEF=$work/eamt_top.spef FLAT_SLICE_SPEF=$work/eamt_slice.spef FLAT_SDC=$sdc \
+    FLAT_TOP_DEF=$top/layout/final.def FLAT_SLICE_DEF=$slice/layout/final.def \
     timeout 3h sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > "$work/sta.log" 2>&1
   code=$?
   rm -f "$work/eamt_top.spef" "$work/eamt_slice.spef"
@@ -67,7 +68,10 @@ for corner in SS FF; do
     verdict="FLAT FAIL $corner: sta stopped without a verdict (exit $code), see $work/sta.log"
   elif [ "$unmatched" -gt 0 ]; then
     verdict="FLAT FAIL $corner: $unmatched unmatched parasitics entries"
+  elif [ ! -s "$work/clock_paths.txt" ]; then
+    verdict="FLAT FAIL $corner: no clock path report in $work"
   fi
+  [ -s "$work/clock_paths.txt" ] && cat "$work/clock_paths.txt" >> "$out/clock_paths.txt"
   [[ $verdict == "FLAT PASS"* ]] || status=1
 
   {
@@ -78,6 +82,7 @@ for corner in SS FF; do
 done
 
 cat "$out/report.txt"
+echo "clock paths stage by stage: $out/clock_paths.txt"
 if [ $status -ne 0 ]; then
   echo "FLAT FAIL flat timing of $top and $slice, see $out/report.txt"
   exit 1

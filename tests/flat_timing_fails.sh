@@ -19,6 +19,7 @@ scratch() {
   local name=$1
   mkdir -p "$out/inputs/$name/layout" "$out/inputs/$name/parasitics"
   ln -s "$(realpath "$slice/layout/final.v")" "$out/inputs/$name/layout/final.v"
+  ln -s "$(realpath "$slice/layout/final.def")" "$out/inputs/$name/layout/final.def"
 }
 scratch swapped
 for corner in SS FF; do
