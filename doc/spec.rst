@@ -44,7 +44,7 @@ Design
      - one for each clock domain, see Resets
    * - modes
      - ``func``, ``shift``
-     - ``shift`` holds ``test_mode`` and ``scan_en`` high
+     - ``shift`` holds ``scan_en`` high, and at the top ``test_mode`` too
    * - sizing parameter
      - ``NUM_DOMAINS``
      - IPv6 /96 domains in each slice, 6 (planned 8, allowed 4 to 16), in
@@ -1017,7 +1017,7 @@ Port counts
 ~~~~~~~~~~~
 
 A slice has 144 key pins, 144 result pins, 112 table-write pins, ``rst_n``,
-``clk``, two test controls and eight scan pins. The top has 1,152 key and result
+``clk``, one test control (``scan_en``) and eight scan pins. The top has 1,152 key and result
 pins, 81 APB pins, four clock and reset pins, two test controls and 36 scan
 pins. In the ECO revision the 576 result pins share the east half of the north
 edge, about 105 um. Over the east third of ``u_slice3`` (about 63 um, some 980
@@ -1074,13 +1074,16 @@ mean clock arrival to the top's port. The route from the slice pin to the north
 edge gets at most 200 ps of it (review R10), and the top's port buffer and wire
 50 ps. The slice's ECO budget of 750 ps is the sum of the three, and leaves the
 slice 220 ps from its mean clock arrival to the result pin for the result
-register's clock-to-output, the clock spread and the wire to the pin. An LVT
-flop of drive 2 takes about 95 to 130 ps from clock to output at SS into 11 to
-23 fF, from the kit's Liberty. The route is 445 to 500 um long. It is timed at
+register's clock-to-output, the inverter behind its QN output (the ASAP7 scan
+flop has no Q), the port buffer, the clock spread and the wires. From the kit's
+Liberty at SS, an LVT scan flop into the inverter takes about 70 to 100 ps, an
+inverter about 11 to 30 ps and an LVT BUFx4 into 10 fF about 47 ps, about 135 to
+185 ps with the 5% derate. That leaves 35 to 85 ps for the register's place in
+the clock spread and the wires, so the register, its inverter and its port
+buffer stand beside the pin (see Floorplan, Slice). The route is 445 to 500 um long. It is timed at
 SS with LVT repeaters on the kept M7 tracks, and its repeaters are counted
 against the 10% of the routed top's instances that the ECO may change, before
-the base floorplan is frozen. The result registers are LVT flops of drive 2 for
-the same reason.
+the base floorplan is frozen.
 
 The slice's outline and flops are frozen in the ECO revision, and at most 2% of
 its instances may change. The slice is therefore closed against the ECO column
@@ -1096,7 +1099,7 @@ Cell counts and NUM_DOMAINS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The domain count moves the size most, through the domain compares and the domain
-roots of both banks, at about 1,500 cells a domain in each slice.
+roots of both banks, at about 1,800 to 2,000 cells a domain in each slice.
 ``NUM_DOMAINS`` is set to the value from 4 to 16 whose synthesized total of four
 slices and the top's own logic comes nearest to 114,000 cells. No logic is added
 or removed to reach a size. The first synthesis, at the planned 8, gave 30,341
@@ -1208,9 +1211,12 @@ Taken again on the routed top (``make top-result-route RESULT_ROUTE_START=6_fina
 propagated clocks, the route's wires estimated on M7), the route misses: -121.2 ps
 from ``u_slice0``'s result registers, -69.1 ps from ``u_slice1``'s, and -160.8 ps
 from the keys at 550 ps, with 436 repeaters, 288 cells resized and 2 moved, 726
-in all against 1,501 (10% of the routed top's 15,012 standard cells). The slice
-view's clock-to-result arc (701 ps at SS from its clock pin) leaves the route
-less than the plan's 200 ps; this is open for the ECO revision.
+in all against 1,501 (10% of the routed top's 15,012 standard cells). That run
+read the views of the slice before its closure changes, whose clock-to-result
+arc (701 ps at SS from its clock pin) ran through the reset gate after the result
+flops and left the route less than the plan's 200 ps. The slice now meets its
+750 ps budget (Routed timing and sign-off), and the ECO revision's own run
+replaces these figures (runs/eco.rst).
 
 Verification
 ------------
