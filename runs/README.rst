@@ -182,6 +182,16 @@ the die.
      - 0
      - 188.136 x 118.26
      - slice_backend.rst
+   * - slice, third run: ECO budgets, SLVT tree, result registers at the pins (sign-off PASS)
+     - slice
+     - GDS, sign-off run
+     - +32.3
+     - 0
+     - 2.1
+     - 0
+     - 0
+     - 188.136 x 118.26
+     - slice_backend.rst
    * - top, chain order, strip region and SRAMs in the strip group
      - top
      - global route

@@ -239,3 +239,100 @@ SRAM, where the M1 and M2 rails reach the core's M5 straps only at the channel's
 ends. It is on signoff/pending. A strap over each pin channel, or a smaller
 clock buffer there, is the next step. The figures of this run are in
 runs/signoff.csv.
+
+Third run: the ECO revision's budgets, an SLVT tree and denser straps
+--------------------------------------------------------------------
+
+The slice is frozen in the ECO revision, so its keys and results are now
+constrained to the larger column of the port-budget table (600 ps input on keys,
+750 ps output on results). Timed that way on the second run's sign-off
+parasitics, the results missed:
+
+.. code-block:: text
+
+   -194.9 res_valid <- reset_n$_DFF_P_/QN
+   -192.5 res_code[1] <- reset_n$_DFF_P_/QN
+    -55.3 res_addr[26] <- u_hairpin/res_addr[26]$_DFF_P_/QN
+    -53.5 res_tag[4] <- u_hairpin/res_tag[4]$_DFF_P_/QN     (17 of 144 results missed)
+
+Three causes were read off the paths. ``res_valid``, ``res_code`` and
+``res_hairpin`` passed a gate on the pin reset register, whose net fans out to
+the whole slice through two buffers (from 305 to 665 ps). Global placement had
+put the tag registers at x = 33 to 39 um, beside the tag delay line, 150 um from
+their pins, and the address registers up to 40 um from theirs. And the registers
+were clocked 23 to 28 ps after the mean arrival. The keys passed with 78.5 ps.
+
+The fixes were an RTL change, in which the result flops take ``rst_n`` as well
+as the pin register and no gate stands after them (the specification's RTL
+freeze section); ``flow/eamt_slice/result_registers.tcl``, which moves each result
+register, its inverter and its port buffer beside the pin before legalization
+(432 cells); and a faster tree. The tree builder's root buffer stood beside the
+first level and drove only that buffer, 45.6 ps behind a 110 ps slew from the
+port buffer's wire, so ``clock_repair.tcl`` takes it out, and the tree is built of
+SLVT buffers. The same run took up the IR-drop miss: the core's M5 straps went
+from a 5.4 to a 2.7 um pitch, so each pin channel between SRAMs has several
+pairs.
+
+A first attempt put the result registers in an inclusive region in the corner.
+The detailed placer then failed on the port buffers and inverters that global
+placement had left in the region (DPL-0036), so the moves were made on each
+register's chain instead.
+
+Global route had no overflow, and every result met 750 ps by 19 ps or more with
+the mean arrival at 219.5 ps (estimated parasitics). After detailed routing (0
+violations) the first sign-off run missed hold at FF by 4.7 ps on three input
+ports (``key_addr[8]`` and two table-write inputs), whose registers are clocked
+after the mean arrival that the budgets count from. ``flow/eamt_slice/eco.tcl``
+now also moves the gates of input paths that the flow's extraction reads within
+8 ps of a hold miss to the next slower threshold (a margin of 5 ps left
+-0.6 ps at sign-off); 27 gates were swapped, with no new routing.
+
+``signoff run signoff/eamt_slice.toml --record`` on that database (commit
+6442df3's flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup slack, SS (worst path)
+     - +41.9 ps
+     - +32.3 ps (``res_addr[118]`` at 750 ps)
+   * - keys at SS (600 ps in the third run)
+     - +78.5 ps at 600 ps, timed afterwards
+     - +69.8 ps
+   * - hold slack, FF
+     - +2.4 ps
+     - +2.1 ps
+   * - register clock arrival, SS
+     - 264.4 to 295.5 ps, mean 279.1
+     - 224.4 to 258.9 ps, mean 238.8
+   * - register clock arrival, FF
+     -
+     - 157.5 to 188.1 ps, mean 170.3
+   * - static IR drop, R9 sources
+     - 1.04% VSS, 1.00% VDD
+     - 0.53%
+   * - SLVT share (standard cells)
+     - 0.2%
+     - 1.7% after the tree
+   * - power (typical, workload run)
+     - 43.2 mW
+     - 43.5 mW
+   * - cell area, wire
+     - 4,468.7 um2, 201,668 um
+     - 4,421.3 um2, 205,350 um
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 624 s
+   PASS  clocks       10 of 10 items passed, 1003 s
+   PASS  ir           2 of 2 items passed, 1600 s
+   SIGNOFF PASS eamt_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 30 minutes at 6 cores beside other runs. Its figures are in
+runs/signoff.csv. The slice's own insertion, 224.4 to 258.9 ps at SS and 157.5
+to 188.1 ps at FF from its clock pin with the port's driving cell, is within the
+specification's 300 ps, and its spread of 34.5 ps and 30.6 ps within its 50 ps.
+The register clock arrivals are sign-off's, read from its timing facts.
