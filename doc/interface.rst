@@ -542,3 +542,48 @@ Resets alone
    * - first cycle after ``presetn``
      - an APB access is answered; a ``clk`` register access waits until the
        bridge has come up
+
+Result pins of the ECO revision
+-------------------------------
+
+The base revision places each slice's result port on the east edge beside the
+slice. The ECO revision moves the four result ports to the east half of the north
+edge, on M7, in the order below from west to east. The 576 pins are spread evenly
+over the free M7 tracks between x = 105.87 and 208.74 um, clear of the supply
+straps, so each port takes about a quarter of the stretch. Their function and
+timing are those of Lookup ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place, west to east
+     - port
+     - bits, west to east
+     - x on the north edge (um)
+   * - 1
+     - ``res3_*``
+     - ``res3_valid``, ``res3_hairpin``, ``res3_code[1:0]``, ``res3_tag[11:0]``,
+       ``res3_addr[127:0]``, each bus from its highest bit
+     - 105.936 to 130.576
+   * - 2
+     - ``res2_*``
+     - the same order
+     - 130.704 to 156.624
+   * - 3
+     - ``res1_*``
+     - the same order
+     - 156.816 to 182.672
+   * - 4
+     - ``res0_*``
+     - the same order
+     - 182.800 to 208.656
+
+The route from ``u_slice0``, the southernmost slice, is the longest, at 445 to
+500 um. Its port is therefore at the east end, where the route runs straight up
+the east channel without a turn, and each slice further north, whose route is
+shorter, takes the next stretch to the west. The extra length of the turn along
+the north edge then falls on the shorter routes. Within a port the bits keep
+the order in which they leave the slice's east edge, where ``res_valid`` is at
+the north end and ``res_addr[0]`` at the south end. Turned onto the north edge,
+that order lets every bit of a port reach its pin without crossing another bit
+of the same port.

@@ -1,0 +1,323 @@
+source $::env(FLOW_DIR)/lib.tcl
+source /opt/signoff/sdc.tcl
+
+# kit libraries of each corner as sign-off loads them, and the level's own
+proc read_corner_libraries {corners extra} {
+  set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {RVT LVT SLVT} {
+      foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+        read_liberty -corner $corner $kit/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date
+      }
+    }
+    foreach library $extra {
+      read_liberty -corner $corner [string map [list %CORNER% $corner] $library]
+    }
+  }
+}
+
+proc read_functional_sdc {sdc} {
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE func
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $sdc
+}
+
+# master, location and orientation of every instance, to count changes against
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc physical_only {master} {
+  return [expr {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+    || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# standard cells added, resized, moved and removed since the start state;
+# taps, fill and decap are left out of both the changes and the total
+proc changed_cells {start} {
+  set block [ord::get_db_block]
+  set changes [dict create added {} resized {} moved {} removed {}]
+  set present {}
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[physical_only [$inst getMaster]]} continue
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $start $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    incr total
+    lassign [dict get $start $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      dict lappend changes resized $name
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name entry} $start {
+    set master [[ord::get_db] findMaster [lindex $entry 0]]
+    if {![dict exists $present $name] && $master ne "NULL" && ![physical_only $master]} {
+      dict lappend changes removed $name
+      incr total
+    }
+  }
+  dict set changes total $total
+  return $changes
+}
+
+# The clock tree, every flop and every macro stay as the base revision has
+# them, so the resizer may neither touch their cells nor the clock nets.
+proc freeze_clock_flops_macros {} {
+  set block [ord::get_db_block]
+  set frozen 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr frozen
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+        incr frozen
+      }
+    }
+  }
+  utl::info FLW 981 "$frozen clock, flop and macro cells kept as they are"
+}
+
+# A repeater ahead of the net's loads: the net keeps its loads and its name,
+# which a port's net must keep, and its driver moves to a new net that feeds
+# the repeater.
+proc insert_repeater {net master x y name} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set inner [odb::dbNet_create $block $name]
+  $driver disconnect
+  $driver connect $inner
+  set repeater [odb::dbInst_create $block $master $name]
+  foreach iterm [$repeater getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $inner
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $repeater setLocation [dbu $x] [dbu $y]
+  $repeater setPlacementStatus PLACED
+}
+
+# The resizer's dont-touch marks are kept in the database, so each script
+# takes off the ones it set before writing it.
+proc dont_touch_marks {} {
+  set marks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set marks inst:[$inst getName] 1
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      dict set marks net:[$net getName] 1
+    }
+  }
+  return $marks
+}
+
+proc restore_dont_touch {marks} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch [dict exists $marks inst:[$inst getName]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch [dict exists $marks net:[$net getName]]
+  }
+}
+
+# nets from the given nets through buffers and inverters, in the direction
+# of the signal
+proc buffered_nets {nets} {
+  set found {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# worst setup of the result and key paths, worst hold, and the whole design's
+proc slack_lines {level stage} {
+  set lines {}
+  if {$level eq "eamt_top"} {
+    foreach index {0 1 2 3} {
+      set results [worst_path_slack -through [get_pins u_slice$index/res_*] -to [get_ports res${index}_*] -path_delay max]
+      set keys [worst_path_slack -from [get_ports "key${index}_valid key${index}_addr* key${index}_family key${index}_role key${index}_tag*"] \
+        -path_delay max]
+      set hold [worst_path_slack -from [get_ports key${index}_*] -path_delay min]
+      lappend lines "$stage: u_slice$index results $results ps, keys $keys ps, key hold $hold ps"
+    }
+  } else {
+    set results [worst_path_slack -to [get_ports res_*] -path_delay max]
+    set keys [worst_path_slack -from [get_ports {key_valid key_addr* key_family key_role key_tag*}] -path_delay max]
+    lappend lines "$stage: results $results ps, keys $keys ps"
+  }
+  lappend lines [format "%s: all paths, worst setup %.1f ps, worst hold %.1f ps" $stage [worst_slack -max] [worst_slack -min]]
+  return $lines
+}
+
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Unchanged cells are locked while the detailed placer legalizes, so only
+# new and resized cells move, and are placed again after it.
+proc place_changes {start} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The resizer works on placement estimates. On a routed database it builds
+# its buffer trees from the global router's routes, and crashed (signal 11 in
+# getPinGridPositions) when the router had not loaded them, or stopped on
+# nets whose guides the detailed router had left short (RSZ-0074). The routes
+# are therefore loaded first, and the guides cleared, and laid again for every
+# net after the edits.
+proc estimate_for_repair {} {
+  grt::have_routes
+  grt::clear_route_guides
+  estimate_parasitics -placement
+  est::set_parasitics_src placement
+}
+
+# Nets on a changed cell or a moved pin are counted for the record, and every
+# signal wire and guide is taken out. The global router, once it has loaded
+# the guides for the resizer, counts the old routes as demand beside the new
+# ones, which overflowed M3 by 9,491 on the top even with every wire taken
+# out, and the detailed router rips up every net in its first pass anyway.
+# Both routers therefore run on the whole level in a session of their own
+# (eco/route.tcl), as in the base revision's flow.
+proc take_out_wires {changes ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach port $ports {
+    dict set nets [[[$block findBTerm $port] getNet] getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  grt::clear_route_guides
+  utl::info FLW 982 "[dict size $nets] nets on changed cells or moved pins, every signal wire taken out"
+  return [dict size $nets]
+}
+
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a net next to the change that was not touched. Its wires are taken out
+# too and the router runs again.
+proc route_details {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+      error $message
+    }
+    set cleared 0
+    foreach word [regexp -all -inline {[^\s()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      error "detailed route stopped and no net of its message was found: $message"
+    }
+    utl::warn FLW 983 "detailed route stopped on a pin without access, attempt $attempt: wires of $cleared nets taken out"
+  }
+  error "detailed route did not finish in three attempts"
+}
+
+# fill in the rows that the change left free, supplies of the new cells
+proc fill_and_connect {fill_masters} {
+  filler_placement $fill_masters
+  global_connect
+}
+
+proc fill_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict set masters [$master getName] 1
+    }
+  }
+  return [dict keys $masters]
+}
+
+# extraction by the platform's rules, the same at every corner in ASAP7
+proc extract_parasitics_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}

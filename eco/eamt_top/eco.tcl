@@ -1,0 +1,145 @@
+source [file join [file dirname [info script]] .. common.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(ECO_RESULTS)
+set corners {SS FF}
+set_thread_count $::env(NUM_CORES)
+
+# base revision's routed top with its sign-off parasitics, and the ECO
+# revision's slice views
+read_corner_libraries $corners [list $platform/lib/NLDM/fakeram_256x64.lib \
+  $::env(ECO_SLICE_VIEWS)/eamt_slice_%CORNER%.lib]
+read_db $::env(ECO_START)
+read_functional_sdc $::env(ECO_SDC)
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+}
+set block [ord::get_db_block]
+
+set start [instance_state]
+set marks [dont_touch_marks]
+set fill [fill_masters]
+remove_fillers
+
+# The M7 tracks that the floorplan kept free over the east third of the
+# slices and the east channel are given to the result buses.
+set kept 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    odb::dbObstruction_destroy $obstruction
+    incr kept
+  }
+}
+utl::info FLW 984 "$kept M7 blockages taken out for the result buses"
+
+# Pin order on the east half of the north edge, west to east: the buses of
+# u_slice3 to u_slice0, so that the longest route, from u_slice0, runs straight
+# up the east channel and each shorter route takes the next stretch to the
+# west. Each bus keeps the order of its pins on the slice's east edge, turned
+# onto the north edge (valid, hairpin, code, tag, then the address from bit
+# 127 to bit 0), so its bits need not cross between slice and die edge.
+lassign [die_box] die_x1 die_y1 die_x2 die_y2
+set west [expr {($die_x1 + $die_x2) / 2 + 1.0}]
+set east [expr {$die_x2 - 1.0}]
+set order {}
+foreach index {3 2 1 0} {
+  lappend order {*}[lreverse [ports_in_order res${index}_addr res${index}_tag res${index}_code res${index}_hairpin res${index}_valid]]
+}
+place_edge_pins $order north $west $east M7
+write_pin_placement $results/result_pins.tcl
+
+# Each result bit of u_slice0 to u_slice2 gets an LVT repeater in the channel
+# just north of its slice, at the x of its pin, so that the rest of its route
+# runs straight north on a kept M7 track. A bit whose route from there is
+# longer than 260 um gets a second one in the farthest channel within 260 um.
+# Left to the resizer, the repeaters stayed on the east channel, whose
+# vertical tracks the three buses overflowed in global routing.
+set slices [lmap index {0 1 2 3} {find_macro "^u_slice$index\$"}]
+set channels {}
+foreach lower [lrange $slices 0 2] upper [lrange $slices 1 3] {
+  lappend channels [expr {([microns [[$lower getBBox] yMax]] + [microns [[$upper getBBox] yMin]]) / 2}]
+}
+lappend channels [expr {([microns [[[lindex $slices 3] getBBox] yMax]] + $die_y2) / 2}]
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeaters 0
+foreach index {0 1 2} {
+  set stops [list [lindex $channels $index]]
+  while {$die_y2 - [lindex $stops end] > 260.0} {
+    set next ""
+    foreach y $channels {
+      if {$y > [lindex $stops end] && $y - [lindex $stops end] <= 260.0} {
+        set next $y
+      }
+    }
+    lappend stops $next
+  }
+  foreach port [ports_in_order res${index}_addr res${index}_tag res${index}_code res${index}_hairpin res${index}_valid] {
+    set box [[$block findBTerm $port] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach y $stops {
+      insert_repeater [[$block findBTerm $port] getNet] $repeater_master $x $y eco_repeater_$repeaters
+      incr repeaters
+    }
+  }
+}
+utl::info FLW 986 "$repeaters result repeaters in the channels, channels at y = [lmap y $channels {format %.2f $y}] um"
+
+# sizes and repair on M7 wire estimates, LVT only
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M7
+estimate_for_repair
+freeze_clock_flops_macros
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}]
+
+# only the key and result nets, from pin to pin, may change
+set result_nets [buffered_nets [lmap iterm [$block getITerms] {
+  if {![string match u_slice* [[$iterm getInst] getName]] || ![string match res_* [[$iterm getMTerm] getName]]} continue
+  $iterm getNet
+}]]
+set key_nets [buffered_nets [lmap bterm [$block getBTerms] {
+  if {![string match key* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  $bterm getNet
+}]]
+set supplies [lmap net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  $net getName
+}]
+set_dont_touch [get_nets *]
+foreach net [concat $result_nets $key_nets] {
+  unset_dont_touch [get_nets [$net getName]]
+}
+unset_dont_touch [get_nets $supplies]
+utl::info FLW 985 "[llength $result_nets] result nets and [llength $key_nets] key nets free to change"
+
+# The planned repeaters must stay, so the resizer sizes them and may add to
+# them but removes no buffer.
+repair_design -max_wire_length 300
+repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -skip_gate_cloning -skip_pin_swap
+place_changes $start
+
+restore_dont_touch $marks
+set changes [changed_cells $start]
+set changed [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] \
+  + [llength [dict get $changes moved]] + [llength [dict get $changes removed]]}]
+take_out_wires $changes $order
+write_db $results/eco_placed.odb
+set channel [open $results/eco_fill.txt w]
+puts $channel $fill
+close $channel
+
+set channel [open $results/reports/eco_cells.txt w]
+puts $channel "M7 blockages taken out: $kept"
+foreach index {0 1 2 3} {
+  set xs [lmap port [ports_in_order res${index}_addr res${index}_tag res${index}_code res${index}_hairpin res${index}_valid] {
+    set box [[$block findBTerm $port] getBBox]
+    microns [expr {([$box xMin] + [$box xMax]) / 2}]
+  }]
+  puts $channel [format "u_slice%d bus on the north edge from x = %.3f to %.3f um" $index \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+foreach kind {added resized moved removed} {
+  puts $channel "cells $kind: [llength [dict get $changes $kind]]"
+}
+puts $channel "changed $changed of [dict get $changes total] standard cells"
+close $channel

@@ -1,0 +1,73 @@
+include = ["signoff/eamt_slice.limits.toml", "signoff/eamt_slice.sources.toml"]
+design = "designs/eamt_slice.json"
+name = "eamt_slice-$variant"
+
+[vars]
+variant = "eco"
+base = "build/flow"
+eco = "build/eco"
+signoff = "build/signoff"
+
+[files]
+synth = "$base/eamt_slice/1_synth.v"
+odb = "$eco/eamt_slice/6_final.odb"
+gds = "$eco/eamt_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eamt_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eamt_slice.sdc"]
+
+# The ECO revision changes only what its script adds or resizes on the base
+# revision's routed slice. The clock tree, the flops, the outline and the pins
+# are those of the base.
+[frozen]
+start = "$base/eamt_slice/6_final.odb"
+keep = ["logic", "clock_tree", "outline", "pins"]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.05]
+output_ns = [0.0, 3.05]
+
+[[timing.port]]
+name = ["tw_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ECO column of the specification's port budgets
+[[timing.port]]
+name = ["key_valid", "key_addr*", "key_family", "key_role", "key_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
