@@ -11,7 +11,7 @@ SLICE_CLOCK_VIEWS ?= $(TOP_RESULTS)/slice_clock_views
 orfs_top_backend = $(call orfs_top,DESIGN_CONFIG=$(abspath $(TOP_BACKEND)/backend_config.mk) \
 	SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) $(1))
 
-.PHONY: top-clock-views top-cts top-grt top-route
+.PHONY: top-clock-views top-cts top-grt top-drt top-route-repair top-route
 
 # slice views at SS and FF from the slice's clock tree, each corner in a session of its own
 $(SLICE_CLOCK_VIEWS)/views.stamp: $(SLICE_CLOCK_TREE) constraints/eamt_slice.sdc \
@@ -33,7 +33,7 @@ top-clock-views: $(SLICE_CLOCK_VIEWS)/eamt_slice_FF.lib
 # clock trunk, branches and taps, the trees below the taps, balance against
 # the slices, then timing repair
 $(TOP_RESULTS)/cts.stamp: $(TOP_RESULTS)/place.stamp $(TOP_SDC) $(FLOW_MK_DIR)/backend.tcl \
-		$(SLICE_VIEWS)/eamt_slice.lef \
+		$(addprefix $(SLICE_VIEWS)/,eamt_slice.lef eamt_slice_SS.lib eamt_slice_FF.lib) \
 		$(addprefix $(TOP_BACKEND)/,backend_config.mk clock.tcl clock_cells.tcl clock_repair.tcl) FORCE
 	$(stamp)
 
@@ -50,9 +50,24 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BACKEND)/route.tcl
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-# detailed route, fill cells, final database, netlist and parasitics, GDS
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs_top_backend,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+# detailed route
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs_top_backend,do-5_2_route)
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+top-drt: $(TOP_RESULTS)/5_2_route_drt.odb
+
+# repair on the routed database with extracted parasitics, then incremental
+# global and detailed routing of the nets that it changed
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_BACKEND)/route_repair.tcl
+	$(call orfs_top_backend,run RUN_SCRIPT=$(abspath $(TOP_BACKEND)/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair)
+	grep "FLW-0980\|detailed route:\|repair after routing:" $(TOP_RESULTS)/logs/5_2_route_repair.log
+
+top-route-repair: $(TOP_RESULTS)/5_2_route.odb
+
+# fill cells, final database, netlist and parasitics, GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_2_route.odb
+	$(call orfs_top_backend,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 
 # timing at both corners from the extracted parasitics, and pictures
 $(TOP_RESULTS)/reports/6_final_timing.rpt: $(TOP_RESULTS)/6_final.gds \

@@ -150,21 +150,11 @@ utl::info FLW 961 "trunk at x [format %.2f $trunk_x] um from y [format %.2f $por
   branches to [format %.2f $south_y] and [format %.2f $north_y], taps at [lmap y $pin_y {format %.2f $y}];\
   registers by group $counts, clock gates $gate_counts, [llength $::detached_macro_clocks] SRAM clock pins held back"
 
-# The trunk and branches are routed at double width and spacing. The short
-# net from the clk pin to the trunk's root keeps the default rule: a double
-# width wire on the M4 pin left three Rect Only markers that the router
-# could not clear in 64 passes.
-set widths {}
-set spacings {}
-foreach name {M4 M5 M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  lappend widths $name [expr {2 * [microns [$layer getWidth]]}]
-  lappend spacings $name [expr {2 * [microns [$layer getSpacing]]}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net {clk_trunk_south clk_trunk_north clk_branch_south clk_branch_north clk_leg_0 clk_leg_1 clk_leg_2 clk_leg_3} {
-  assign_ndr -ndr clock_trunk -net $net
-}
+# The trunk, branches and legs keep the default wire rule. With a double
+# width and spacing rule the detailed router left their M7 guides and ran
+# them on M3 at the default width (be1f964's 6_final.def, and again on its
+# global-routed database alone), and the rule's M4 jogs broke M4.W.3. Without
+# it they follow the guides on M7.
 
 # The tree builder works only below the taps, on the group nets, on pclk,
 # and behind every clock gate, since a gated net left out gets no tree. The
@@ -183,5 +173,9 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -clk_nets [join $roots]]
 
-# The platform estimates clock wires at 51 ohm/um, against 19 on M5.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The routed trunk and legs
+# run on M5, but their extracted delays match M7's figures: on the routed top
+# the top's registers averaged 412.3 ps at SS and 297.2 ps at FF extracted,
+# 419.6 and 296.6 ps on M7's figures and 485.8 and 355.8 ps on M5's, so a
+# tree balanced on M5's figures left them 20 to 28 ps ahead of the slices.
+set_wire_rc -clock -layer M7

@@ -12,6 +12,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 # flop drives a port: the first run ended the pclk chain on the bridge's.
 export SCAN_FIRST_STAGES = *u_sync/stage1*
 
+# The top's clk flops are shared out behind the slice chains until those are
+# as long as the top's own chain. The slice splits its scan flops into four
+# chains of equal count, so its longest chain follows from its netlist.
+SLICE_NETLIST ?= $(SLICE_VIEWS)/../6_final.v
+export SLICE_CHAIN_FLOPS ?= $(shell awk '$$1 ~ /^SDFH/ {count++} END {print int((count + 3) / 4)}' $(SLICE_NETLIST))
+
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/after_global_place.tcl
 

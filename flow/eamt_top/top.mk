@@ -47,10 +47,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/floorplan.stamp
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-# global placement with the slice abstract, scan stitching, repair, detailed placement
-$(TOP_RESULTS)/place.stamp: $(TOP_RESULTS)/floorplan.stamp \
+# global placement with the slice abstract, scan stitching behind the slice
+# chains (which counts the slice's scan flops in its netlist), repair,
+# detailed placement
+$(TOP_RESULTS)/place.stamp: $(TOP_RESULTS)/floorplan.stamp $(SLICE_VIEWS)/../6_final.v \
 		$(addprefix $(TOP_FLOW)/,place.mk fences.tcl after_global_place.tcl stitch.tcl clock_cells.tcl) \
-		$(FLOW_MK_DIR)/global_connect.tcl FORCE
+		$(FLOW_MK_DIR)/global_connect.tcl $(FLOW_MK_DIR)/backend.tcl FORCE
 	$(stamp)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/place.stamp | $(TOP_RESULTS)/2_floorplan.odb

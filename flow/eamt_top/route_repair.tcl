@@ -1,0 +1,100 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/lib.tcl
+source $::env(FLOW_DIR)/backend.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+# extracted parasitics of the routed wires at both corners
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# the flow's own mode, as in the repair after the tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_false_path -from [get_ports {scan_en test_mode}]
+
+proc report_state {stage} {
+  utl::report "$stage: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
+    hold WNS [format %.1f [sta::worst_slack -min]] ps, [sta::max_slew_violation_count] slew violations"
+}
+report_state "detailed route"
+
+# cells as they stand, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The placement's repair went by estimated wires. Long routed nets of the
+# table-write stages then reached 553.8 ps of slew at SS against 320, and
+# their repeaters were too weak for the reset's 450 um to u_slice3's stage.
+# The delay cells serve hold alone. Free, the first repair of this kind took
+# HB1xp67 as the repeater of long nets, which put 392 ps into one stage.
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+
+# Only new and resized cells are placed: every other cell is locked.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# The changed nets get guides of their own, and every net is then routed
+# again along its guides. Routing only the changed nets over the others' old
+# wires left 344,754 violations at 90% of the detailed router's first pass
+# with every net's guides kept, and 202,020 at half of it with the changed
+# nets' guides alone.
+global_route -end_incremental
+set rerouted 0
+if {[dict size $changed]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+utl::info FLW 980 "[dict size $changed] cells added or resized, $rerouted nets routed again along their guides"
+if {$rerouted} {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
+  check_antennas
+
+  # timing on the parasitics of the new routes
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+report_state "repair after routing"
+report_vt_share
+write_db $::env(RESULTS_DIR)/5_2_route.odb
