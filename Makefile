@@ -37,3 +37,4 @@ include scripts/scan.mk
 include scripts/signoff.mk
 include flow/eamt_slice/backend.mk
 include flow/eamt_top/backend.mk
+include eco/eco.mk

@@ -200,3 +200,95 @@ wiring and are expected to stay.
 The figures of the run are in runs/signoff.csv. The picture
 ``runs/eamt_top_routed.png`` is the routed top from ``openroad``'s
 ``save_image``.
+
+Second pass: each miss at its cause
+-----------------------------------
+
+The top was synthesized again (``make top-synth``), since the slices no longer
+take ``test_mode``, and rebuilt from placement with the rebuilt slice's views at
+every stage: ``make top-place top-cts top-grt top-drt top-route`` at 6 threads,
+with ``SLICE_VIEWS`` and ``SLICE_GDS`` naming a copy of the slice's
+``final_views``, ``6_final.v`` and ``6_final.gds`` outside the slice's own build
+folder. With the default ``SLICE_VIEWS`` the top's floorplan stamp depends on
+``$(SLICE_FINAL_VIEWS)/eamt_slice.lef``, and ``make top-place`` then started the
+slice's own detailed route through the slice's stamps. Each change was first
+judged at placement, after the tree and at global route on the previous routed
+slice's views (the development runs below).
+
+Clock trunk and legs
+~~~~~~~~~~~~~~~~~~~~
+
+be1f964's trunk, branches and legs carried a rule of double width and double
+spacing. Their global-route guides were on M7, but the detailed router left the
+guides and ran them on M3 at the default width, all but leg 1, which went on M5
+(lengths in um from ``6_final.def``):
+
+.. code-block:: text
+
+   clk_trunk_south {'M2': 0.3, 'M3': 125.4}
+   clk_branch_south {'M2': 0.4, 'M3': 129.4}
+   clk_leg_0 {'M2': 0.8, 'M3': 64.9}
+   clk_leg_1 {'M2': 0.4, 'M3': 4.8, 'M4': 0.6, 'M5': 60.2}
+
+M3 has 36 ohm/um against 12.5 on M7 and 19.3 on M5. Each stage of about 125 um
+took 69 to 76 ps at SS, leg 1 was 7 ps faster than the others, and the slice
+pins came out at 271.6 to 287.0 ps at SS in flat timing. The same detailed
+route on be1f964's global-routed database, with every other net taken out, gave
+the same layers with the rule and followed the M7 guides without it. A rule of
+three times the width on M5 and M7 alone still sent one branch to M3. The four
+M4.W.3 markers were leg 1's double-width M4 jogs: the deck takes an M4 wire of
+24, 72 or 120 nm but never an even multiple of 24 nm.
+
+The trunk now keeps the default rule (``clock.tcl``). The global router then
+puts the trunk, both branches and all four legs on M5, 125 to 130 um and 65 um
+each, and the detailed router follows. Closing M5 over the trunk's column moved
+them all to M7 in one trial, but with M3 and M5 closed over the whole west
+channel global routing overflowed by 7,454, so the flow keeps the router's own
+choice, which is the same for every leg. The trunk, taps, tree buffers, delay
+cells and clock gates are SLVT. With LVT gates among SLVT buffers the gated
+registers came 10 to 15 ps ahead of the others at FF once balanced at SS.
+
+Top registers against the slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice's registers follow its clock pin by the slice's own insertion, which
+``clock_repair.tcl`` now reads from the slice's views at each corner: midway
+between the shortest and the longest clock-tree path of the view (232.7 ps at
+SS and 168.9 ps at FF for the rebuilt slice). The numbers in
+``backend_config.mk`` were the sign-off means of a slice that no longer exists.
+Each tap is delayed until its latest gate or leaf meets that target, and then
+every earlier gate and leaf is delayed by whole cells. A leaf that also drives
+other clock cells is delayed at its register loads alone. be1f964 balanced only
+the mean of each group tap, and ``u_slice3``'s group, which holds its stage's
+control registers in the channel and its counters' taps at both edges, spread
+from 536 to 658 ps at SS. The reset path to that stage missed setup by 21.5 ps
+with its capture clock at 474.2 ps against 615.2 ps at launch, and the stage's
+own shift link missed hold by 21.0 ps.
+
+The staging SRAMs take 50 ps of hold, so their clock comes 30 ps ahead of the
+registers'. The APB clock's gated registers came about 100 ps after its others
+(107.4 ps of skew at SS after the first tree of the development runs, and a
+hold buffer on most of their inputs); its gates and leaves now meet the latest
+one, within 22 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's 2,333 ``clk`` flops in one chain set the shift time against 1,608 and
+1,609 in the slice chains. ``stitch.tcl`` now puts the top's flops behind the
+slice chains, between each slice's ``scan_out`` pin and its port, so that the
+slice pins still take their inputs from the ports and only chain outputs are
+rewired. Each slice's four chains take the flops of the band beside that slice,
+``u_slice0``'s also take the strip's northern gates, and the top's own chain
+keeps the rest. Within a chain the flops of one clock gate follow each other,
+because the tree is balanced at SS and its branches part at FF. The shift
+simulation of the final placement (``scripts/scan_flush.sh eamt_top``) passes
+from two random starts:
+
+.. code-block:: text
+
+   SCAN PASS level eamt_top: 18 chains of 1688 1689 1688 1689 1636 1638 1636 1638 1636 1638 1636 1638 1638 1639 1638 1639 1691 328 flops, 28423 scan flops, 116 s
+
+The longest chain fell from 2,333 to 1,691 flops, and 1,654 is the floor with
+the 18 ports. The ``pclk`` chain and ``scan_out[16]`` end on flops that also feed
+logic, and both ports now get a buffer of their own (``buffer_bare_outputs``).

@@ -1,0 +1,181 @@
+ECO revision on the previous base databases
+============================================
+
+The ECO revision is made by scripts on the base revision's routed databases
+(``make eco``, eco/eco.mk). The slice's script (eco/eamt_slice/eco.tcl) repairs
+the slice to the ECO column of the port budgets. The top's script
+(eco/eamt_top/eco.tcl) moves the result pins to the east half of the north
+edge, puts LVT repeaters on the result routes, repairs to 550 ps on keys and
+500 ps on results, and eco/route.tcl routes the level again, fills it and
+writes its database, netlist and parasitics. The stock GDS step and, for the
+slice, its LEF and Liberty views follow. Every run below was made on copies of
+the previous routed databases, those of the be1f964 runs (slice
+runs/slice_backend.rst, top runs/top_backend.rst), with those runs' sign-off
+parasitics, and not on the base revision that is being rebuilt. The figures
+therefore show the scripts at work, not the ECO revision's closure. The RTL and
+tests are unchanged, so eco/ holds no patch.
+
+Inputs: ``ECO_BASE`` (routed databases), ``ECO_BASE_SIGNOFF`` (their sign-off
+parasitics) and ``ECO_BUILD`` (outputs) pointed at copies in a scratch folder.
+
+Slice
+-----
+
+At the ECO budgets (600 ps on keys, 750 ps on results) the previous slice misses
+on its result ports. The worst path runs from the reset register through the
+gate ahead of the result flops, which the RTL change recorded in the
+specification's RTL freeze section has since taken out, so the rebuilt base
+slice should leave the script little to do. With the flops, macros and clock
+tree held, the resizer sized and buffered the result paths:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -227.547 |    -1724.2 |    -1456.2 |     21 | res_valid
+    final |       2 |      98 |        9 |      0 |     4 |    +0.0% | -138.115 |    -1324.3 |     -918.8 |     15 | res_hairpin
+   [INFO RSZ-0059] Removed 2 buffers.
+   [INFO RSZ-0040] Inserted 9 buffers.
+   [INFO RSZ-0051] Resized 98 instances: 63 up, 0 up match, 0 down, 35 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+These figures are of the previous slice, which the ECO revision no longer
+starts from.
+
+On the signed-off base slice (the database of the run recorded in
+runs/slice_backend.rst, third run), ``make eco-slice`` with the base run's
+sign-off parasitics finds nothing to mend, and the ECO database is the base's:
+
+.. code-block:: text
+
+   base: results 34.3 ps, keys 67.8 ps
+   base: all paths, worst setup 34.3 ps, worst hold 4.0 ps
+   ECO: results 34.3 ps, keys 67.8 ps
+   changed 0 of 28974 standard cells
+
+
+Top
+---
+
+The result pins move to the east half of the north edge in the order of
+Interface, Result pins of the ECO revision (x from 105.936 to 208.656 um on
+M7), and the 15 M7 blockages that kept the tracks free over the east third of
+the slices are taken out. Each result bit of ``u_slice0`` to ``u_slice2`` gets
+an LVT repeater (``BUFx4_ASAP7_75t_L`` before sizing) in the channel just
+north of its slice at the x of its pin, and ``u_slice0``'s and
+``u_slice1``'s bits a second one in the channel between ``u_slice2`` and
+``u_slice3``. The channels lie at y = 180.09, 309.69, 439.29 and 568.89 um, so
+no span between repeaters is longer than 259.2 um, and each span runs straight
+north on one M7 track. That is 720 repeaters. The resizer then sized them and
+the key paths, with only the key and result nets free to change:
+
+.. code-block:: text
+
+   [INFO FLW-0986] 720 result repeaters in the channels, channels at y = 180.09 309.69 439.29 568.89 um
+   [INFO FLW-0985] 1880 result nets and 2283 key nets free to change
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 382 instances: 178 up, 204 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The keys miss by about 190 ps already at the base layout, from the two HB4
+delay cells that the earlier top's repair put on every key input against a
+stale slice view (runs/top_backend.rst). The repair runs without buffer
+removal, so that the planned repeaters stay, and so it leaves those delay cells
+too, and sizing alone does not recover the miss. A first run with removal took
+568 of them out and left the keys at -192.6 ps on the same estimates. The results miss because the previous slice view
+gives about 700 ps from its clock pin to the result pins, against the 450 to
+500 ps that the specification's budget leaves after the route.
+
+Top
+---
+
+The top's script has been run on the previous routed top only. Its slack and
+changed-instance figures are not recorded here, because the base top is being
+rebuilt on the signed-off slice and the ECO revision's top has to start from
+that database.
+
+
+Routing
+~~~~~~~
+
+Four global routes of the top failed before one passed, each diagnosed from
+its congestion report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - overflow
+     - cause
+   * - repeaters where the resizer put them, wires of the changed nets taken
+       out
+     - 13,935, mostly M3
+     - the repeaters stayed in the east channel, so three buses ran up its
+       vertical tracks
+   * - repeaters in the channels at the pins' x, the same session
+     - 13,297
+     - the router counted the guides it had loaded for the resizer as demand
+       beside the new routes
+   * - the same, every wire taken out, routers in a fresh session
+     - 12,335
+     - the router gives the slices no capacity on any layer, M7 included,
+       although their abstract blocks only M1 to M6 (deleting the four slices
+       raised its M7 resource from 772,223 to 2,928,356; dropping their M6
+       blockage or the M7 straps did not)
+   * - spans across a slice taken off the global route, with guides of their
+       own on M7
+     - 0
+     -
+
+The detailed router rips up and routes every net in its first pass even when
+the other nets keep their wires, so eco/route.tcl routes the whole level in a
+session of its own, as the base flow does. That costs the base revision's
+routing time on every ECO run.
+
+Changed instances
+-----------------
+
+``scripts/eco_count.sh`` counts added, resized, moved and removed standard
+cells against the routed start, with taps, fill and decap left out of the
+denominator, and fails on any changed flop or macro. ``make eco-count-bad``
+resizes 869 cells and moves one flop of a copy of the slice, and the count
+fails on both (870 of 28,974, 3.00% against 2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - changed
+     - allowance
+   * - ``eamt_slice``
+     - 0 of 28,974 standard cells (0.00%)
+     - 2%
+   * - ``eamt_top``
+     - not yet run on the rebuilt base
+     - 10%
+
+
+Sign-off
+--------
+
+``signoff run signoff/eamt_slice_eco.toml -D eco=<ECO folder>`` on the slice's
+ECO database, 28 minutes at 5 cores:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 187 s
+   PASS  slack        36 of 36 items passed, 196 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for eamt_slice-eco: run once with --record, and commit it
+   SIGNOFF FAIL eamt_slice-eco (not signed off): 29 passed; failed: record
+
+Every check but ``record`` passed, ``frozen`` against the base slice's routed
+database among them. The run was made without ``--record``, so the record check
+failed; it stands in signoff/pending until a recorded run. The top's ECO
+configuration has not been run.
+
+
+Not run or not met
+------------------
+
+The top's ECO revision on the rebuilt base top, its sign-off, flat timing of
+the ECO revision (``make flat-timing-eco``) and its hand-off views are not run.
+
