@@ -95,7 +95,12 @@ be1f964.
      - 328
 
 In that netlist chain 16 sets the shift to 2,359 cycles a pattern, which is
-23.6 us at the 10 ns shift clock.
+23.6 us at the 10 ns shift clock. The top's stitching now puts its ``clk`` flops
+behind the slice chains as well. In the placed top of the rebuild on the
+signed-off slice (runs/top_backend.rst, shift simulation of its final
+placement) the chains are 1,636 to 1,691 flops long and the ``pclk`` chain 328,
+so a pattern takes 1,691 shift cycles, 16.9 us. That netlist is not yet routed
+and signed off.
 
 Budgets at the boundary
 -----------------------
