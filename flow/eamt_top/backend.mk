@@ -58,10 +58,15 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb
 top-drt: $(TOP_RESULTS)/5_2_route_drt.odb
 
 # repair on the routed database with extracted parasitics, then incremental
-# global and detailed routing of the nets that it changed
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_BACKEND)/route_repair.tcl
+# global routing of the nets that it changed and detailed routing again
+$(TOP_RESULTS)/5_2_route_repaired.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(TOP_BACKEND)/route_repair.tcl
 	$(call orfs_top_backend,run RUN_SCRIPT=$(abspath $(TOP_BACKEND)/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair)
 	grep "FLW-0980\|detailed route:\|repair after routing:" $(TOP_RESULTS)/logs/5_2_route_repair.log
+
+# threshold swaps on what the new wires left, without changing a wire
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_repaired.odb $(TOP_BACKEND)/route_swap.tcl
+	$(call orfs_top_backend,run RUN_SCRIPT=$(abspath $(TOP_BACKEND)/route_swap.tcl) RUN_LOG_NAME_STEM=5_2_route_swap)
+	grep "FLW-0981\|repair after routing:\|threshold swaps:" $(TOP_RESULTS)/logs/5_2_route_swap.log
 
 top-route-repair: $(TOP_RESULTS)/5_2_route.odb
 

@@ -97,4 +97,4 @@ if {$rerouted} {
 }
 report_state "repair after routing"
 report_vt_share
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
