@@ -352,9 +352,11 @@ An entry for a domain index at or above ``NUM_DOMAINS`` is ignored, and so are
 bits of the domain valid mask at or above ``NUM_DOMAINS``. ``tw_copy`` copies the
 whole active bank into the staged bank: the IPv4 root, the domain roots, the domain
 prefixes, the domain valid mask and the RFC 6052 prefix. The IPv6 record holding
-register is cleared by reset and keeps its value until the next target-9 entry.
-The table software always writes a target-9 entry directly before its target-10
-entry.
+register has no reset: it keeps its value, across ``rst_n`` too, until the next
+target-9 entry, and after power-up it is undefined until the first one. A
+target-10 entry that no target-9 entry has preceded since power-up therefore
+writes an undefined lower half. The table software always writes a target-9
+entry directly before its target-10 entry.
 
 Trie node (64 bits)
 ~~~~~~~~~~~~~~~~~~~

@@ -396,6 +396,22 @@ class StagedCopy(unittest.TestCase):
         self.assertGreater(self.replay(table, keys, Image()), 0)
 
 
+class HoldingRegister(unittest.TestCase):
+    """The IPv6 record holding register has no reset (Interface, table entries)."""
+
+    def test_kept_across_reset(self):
+        image = Image()
+        image.write(encode_entry(eamt_model.TARGET_RECORD6_LOW, 0, 0x1111))
+        image.reset()
+        image.write(encode_entry(eamt_model.TARGET_RECORD6, 5, 0x2222))
+        self.assertEqual(image.record6[5], 0x2222 << 64 | 0x1111)
+
+    def test_undefined_before_the_first_low_half(self):
+        image = Image()
+        image.write(encode_entry(eamt_model.TARGET_RECORD6, 5, 0x2222))
+        self.assertIsNone(image.record6[5])
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_cases_read_back(self):
