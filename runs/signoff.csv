@@ -16,6 +16,23 @@ eamt_slice,setup_slack_ns,0.032293
 eamt_slice,synth_cells,27020
 eamt_slice,timed_endpoints,27622
 eamt_slice,wire_length_um,205353
+eamt_slice-eco,bench_cycles,29013
+eamt_slice-eco,bench_latency_cycles,24
+eamt_slice-eco,bench_lookups_per_kcycle,1000
+eamt_slice-eco,bench_traffic_end_ns,142781
+eamt_slice-eco,bench_traffic_start_ns,113768
+eamt_slice-eco,cell_area_um2,4421.28
+eamt_slice-eco,core_area_um2,21591.8
+eamt_slice-eco,die_area_um2,22249
+eamt_slice-eco,excepted_endpoints,0
+eamt_slice-eco,exceptions,2
+eamt_slice-eco,hold_slack_ns,0.002131
+eamt_slice-eco,period_ns,1
+eamt_slice-eco,power_mw,43.4827
+eamt_slice-eco,setup_slack_ns,0.032293
+eamt_slice-eco,synth_cells,27020
+eamt_slice-eco,timed_endpoints,27622
+eamt_slice-eco,wire_length_um,205353
 eamt_top,bench_cycles,29013
 eamt_top,bench_latency_cycles,24
 eamt_top,bench_lookups_per_kcycle,1000
