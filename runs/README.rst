@@ -242,6 +242,46 @@ the die.
      -
      - 209.736 x 574.56
      - result_route.rst
+   * - make signoff from an empty build/, 2d61794 (sign-off FAIL)
+     - top
+     - GDS, sign-off run
+     - -52.0
+     - -59.8 (flow)
+     - +24.0 (SS), +3.5 (FF)
+     - 0
+     - 0 (router); 9,618 Min_Area at sign-off
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - flat timing in that run
+     - both
+     - sign-off results
+     - -52.0
+     - -106.2
+     - -3.7
+     -
+     -
+     -
+     - ``make flat-timing``
+   * - slice ECO revision on that run's slice (SIGNOFF PASS, recorded)
+     - slice
+     - ECO, sign-off run
+     - +34.3
+     - 0
+     - +4.0
+     -
+     -
+     - 188.136 x 118.26
+     - eco.rst
+   * - top with the strips kept for their own nets (r2)
+     - top
+     - detailed route
+     - +74.5 (flow)
+     -
+     - -1.6 (flow)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - top_backend.rst
    * - testbench and mutants
      - both
      - RTL

@@ -292,3 +292,67 @@ from two random starts:
 The longest chain fell from 2,333 to 1,691 flops, and 1,654 is the floor with
 the 18 ports. The ``pclk`` chain and ``scan_out[16]`` end on flops that also feed
 logic, and both ports now get a buffer of their own (``buffer_bare_outputs``).
+
+Third pass: one ``make signoff`` from an empty build folder
+-----------------------------------------------------------
+
+``make signoff`` ran at commit 2d61794 with build/ empty, at 8 threads. The
+slice's route took 2,138 s and the top's, from synthesis to GDS, 1,234 s. The
+slice's sign-off run gave the figures of its recorded run of 5a93308 again
+(SIGNOFF PASS). Summary (build/signoff/summary.txt):
+
+.. code-block:: text
+
+   slice_route        PASS
+   top_route          PASS
+   power_sources      PASS
+   slice_signoff      PASS
+   top_signoff        FAIL (see build/signoff/steps/top_signoff.log)
+   flat_timing        FAIL (see build/signoff/steps/flat_timing.log)
+   slvt_slice         PASS
+   slvt_top           PASS
+   outline_slice      PASS
+   outline_top        PASS
+   reset_xcheck       PASS
+   scan_flush_slice   PASS
+   scan_flush_top     PASS
+   make signoff: 2 of 13 steps failed: top_signoff flat_timing
+
+The top's sign-off run failed on slack (setup -52.0 ps at SS, reset register
+to ``u_slice3``'s ``copy_q``; -7.7 ps to its ``swap_q``), electrical (117 pins
+over the slew limit at SS, worst 602.2 ps on ``u_slice1``'s stage input
+``data_q[90]``), routing (9,618 Min_Area markers on M2, more on M3 to M6, and
+corner spacing on M2 to M5), LVS (three M2 shapes missing from the GDS) and
+DRC (86 M2.S.6 and 472 M3.S.6), and on the two pending rows for clocks and
+gate-level simulation, which now pass and are removed. Hold passed at every
+corner (+24.0 ps SS, +3.5 ps FF), and so did IR drop (VSS 1.51%, VDD 0.60%).
+Flat timing met insertion and skew at both corners for the first time (SS at
+most 455.8 ps, skew 54.6 ps; FF at most 343.9 ps, skew 48.3 ps) and missed
+setup -52.0 ps at SS on the same reset path and hold -3.7 ps at FF on
+``key1_addr[7]`` into ``u_slice1``'s key stage.
+
+Causes read from the run:
+
+- The repair after routing (``route_repair.tcl``) and the threshold swaps
+  (``route_swap.tcl``) wrote their databases after ``extract_parasitics``,
+  which drops the detailed router's patches: the router itself reported 0
+  violations. The repair now writes its database before it extracts, and
+  the swaps read the repair's SPEF instead of extracting again.
+- The routed stage nets ran round the slices (``6_final.def``: net4182 from
+  y 47 to 177 um went west on M4 to x 9 um and north on M5; net4187 ran
+  126 um north on M3 in the west strip). Global route alone on the tree
+  database put 231 of the 260 nets that span a slice beside the slices and 29
+  over them on M7. With M3 and M5 in the strips beside the slices kept at 10%
+  (``strips.tcl``), 238 of 260 took M7, with no overflow. The repair after
+  routing reads the same settings, and lets its incremental route overflow
+  where the existing wires exceed the strips' reduced capacity (GRT-0116
+  stopped it without that), leaving the verdict to the detailed router.
+- The flat hold miss at FF on a key input: the key inputs are repaired once
+  more with their minimum input delay 8 ps early.
+
+The rebuilt top (``make top-route TOP_RESULTS=build/flow/eamt_top_r2`` at
+8 threads) reached detailed routing with setup +74.5 ps, hold -1.6 ps and 56
+slew violations, against -38.3 ps, -0.1 ps and 112 before the change; its
+global route had no overflow and its repair at global route ended at
++22.2 ps. Its repair after routing and its sign-off run had not finished when
+this record was written.

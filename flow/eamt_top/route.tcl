@@ -7,3 +7,7 @@ source $::env(FASTROUTE_TCL)
 # the delay cells stay with the repair after the tree, which used them for
 # hold.
 set_dont_use [get_lib_cells */HB*]
+
+
+# the vertical layers in the strips beside the slices
+source [file join [file dirname [info script]] strips.tcl]

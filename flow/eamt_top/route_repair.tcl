@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 # their repeaters were too weak for the reset's 450 um to u_slice3's stage.
 # The delay cells serve hold alone. Free, the first repair of this kind took
 # HB1xp67 as the repeater of long nets, which put 392 ps into one stage.
+# the layers and adjustments of the global route, for the changed nets
+source $::env(FLOW_DIR)/eamt_top/route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */HB*]
@@ -45,6 +47,18 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+
+# Flat timing through both levels read the hold of a key input 7 ps worse at
+# FF than this analysis with the slice's views (key1_addr[7] into u_slice1:
+# -3.7 ps flat, where the views gave it more than the 5 ps margin); the
+# difference lies in the capture side that the slice's view models, and its
+# cause is not yet settled. The key inputs are therefore repaired with their
+# minimum input delay 8 ps early, and the SDC is then read again.
+set key_inputs [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
+set_input_delay {*}$core -min -8 $key_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+source $::env(TOP_SDC_FILE)
+set_false_path -from [get_ports {scan_en test_mode}]
 
 # Only new and resized cells are placed: every other cell is locked.
 set changed {}
@@ -73,7 +87,12 @@ global_connect
 # wires left 344,754 violations at 90% of the detailed router's first pass
 # with every net's guides kept, and 202,020 at half of it with the changed
 # nets' guides alone.
-global_route -end_incremental
+# The strips' reduced M3 and M5 capacity holds for the guides of the first
+# global route, but the detailed wires already there exceed it, and the
+# incremental route then stopped with GRT-0116. Its overflow is reported
+# and left to the detailed router, whose own violation count decides.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_2_route_repair_congestion.rpt
 set rerouted 0
 if {[dict size $changed]} {
   foreach net [$block getNets] {
@@ -87,14 +106,20 @@ utl::info FLW 980 "[dict size $changed] cells added or resized, $rerouted nets r
 if {$rerouted} {
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
   check_antennas
+  # written before extraction, which drops the router's patches (the min-area
+  # patches on M2 to M6 that sign-off's routing check reads)
+  write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
 
-  # timing on the parasitics of the new routes
+  # timing on the parasitics of the new routes, kept for the threshold swaps
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_spef $::env(RESULTS_DIR)/5_2_route_repaired.spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_repaired.spef
   }
+} else {
+  # nothing changed: the routed database as the router wrote it, patches included
+  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route_repaired.odb
+  file copy -force $spef $::env(RESULTS_DIR)/5_2_route_repaired.spef
 }
 report_state "repair after routing"
 report_vt_share
-write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb

@@ -6,12 +6,9 @@ read_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
-# extracted parasitics at both corners
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the parasitics that the repair extracted from these same wires: extracting
+# here would drop the router's patches from the database that this step writes
 set spef $::env(RESULTS_DIR)/5_2_route_repaired.spef
-write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

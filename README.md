@@ -13,36 +13,41 @@ an APB port and swaps them into all four slices in one cycle. The design is
 The design is not signed off. The RTL was frozen at commit 7202c0d and has since
 changed only with a report as the reason (doc/spec.rst, RTL freeze). `eamt_slice`
 signs off: its whole sign-off run ends SIGNOFF PASS, with its keys and results held
-to the ECO revision's budgets, the larger column of the port-budget table.
-`eamt_top` is being rebuilt from placement with the routed slice's views; its last
-whole sign-off run, on the previous slice, ended SIGNOFF FAIL, and its open items
-stand in signoff/pending. Flat timing through the hierarchy and the ECO revision
+to the ECO revision's budgets, the larger column of the port-budget table, and its
+ECO revision signs off too (recorded in runs/signoff.csv). One `make signoff` was
+run from an empty build/ at commit 2d61794: 11 of its 13 steps passed, among them
+both levels' routes, the slice's sign-off run and the project's own checks;
+`eamt_top`'s sign-off run and flat timing failed, and their misses stand in
+signoff/pending. Clock insertion and skew through the hierarchy now meet their
+targets at SS and FF in that run. The top's flow has since been changed at the
+causes of its misses (runs/top_backend.rst, Third pass); that rebuilt top has not
+yet been through its sign-off run. The top's ECO revision and the hand-off views
 are open.
 
 ## Targets and results
 
 Figures are from the runs named; runs/README.rst gives the commit of each. The
-slice's figures come from the sign-off run of commit 5a93308's database (flow of
-6442df3); the top's and the flat figures from the runs recorded at commit
-be1f964, on the previous slice.
+slice's, the top's and the flat figures come from the `make signoff` run at commit
+2d61794 (build/ emptied first); the slice's equal those of its recorded sign-off
+run of commit 5a93308. The ECO rows name their own runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, `eamt_slice` | 1.0 ns | setup slack +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS | `signoff run signoff/eamt_slice.toml`, runs/slice_backend.rst |
 | slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | keys +69.8 ps, results +32.3 ps at SS | same run |
-| core clock at SS, `eamt_top` | 1.0 ns | setup -99.9 ps (480 endpoints, key inputs into the slices), hold -21.0 ps at SS and -4.8 ps at FF: missed | `signoff run signoff/eamt_top.toml`, runs/top_backend.rst |
-| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup -113.1 ps, hold -21.0 ps; FF setup +209.8 ps, hold -9.0 ps: missed | `make flat-timing` |
-| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 619.1 ps (mean 554.3), skew 108.8 ps; FF at most 432.0 ps, skew 69.5 ps; slice pins 271.6 to 287.0 ps at SS against 270: missed at SS | `make flat-timing` |
+| core clock at SS, `eamt_top` | 1.0 ns | setup -52.0 ps (reset register to `u_slice3`'s table-write stage), hold +24.0 ps at SS, +3.5 ps at FF: missed; also missed: slew (117 pins), routing and LVS (router patches dropped), DRC | `signoff run signoff/eamt_top.toml` in `make signoff`, runs/top_backend.rst |
+| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup -52.0 ps, hold +19.9 ps; FF setup +233.5 ps, hold -3.7 ps (key1_addr[7] into `u_slice1`): missed | `make flat-timing` in `make signoff` |
+| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 455.8 ps (mean 433.7), skew 54.6 ps; FF at most 343.9 ps, skew 48.3 ps; slice pins 199.8 to 203.3 ps at SS: met | `make flat-timing` in `make signoff` |
 | slice clock insertion and spread | 300 ps, 50 ps | 224.4 to 258.9 ps at SS (34.5 ps), 157.5 to 188.1 ps at FF (30.6 ps) | sign-off run of the slice, runs/slice_backend.rst |
 | throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst |
 | latency, key to result | at most 26 cycles | 24 | bench run workload |
 | cells | about 114,000 | 116,202 at synthesis (`NUM_DOMAINS` 6) | runs/synthesis_domains.rst |
 | slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
 | die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
-| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.50% (be1f964) | sign-off `ir` |
+| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% on VSS, 0.60% on VDD | sign-off `ir` in `make signoff` |
 | ECO result route, 500 ps output delay | slack 0 or more, repeaters within 10% of the top | on the routed top: -121.2 ps from `u_slice0`, -69.1 ps from `u_slice1`, keys at 550 ps -160.8 ps, with 436 repeaters, 288 resized and 2 moved, 726 against 1,501: missed (on the placed top +78.0 ps) | `make top-result-route RESULT_ROUTE_START=6_final`, runs/result_route.rst |
-| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; its sign-off passes 29 checks, `frozen` among them, and fails `record` (run without `--record`) | `make eco-slice`, `make eco-count`, `signoff run signoff/eamt_slice_eco.toml`, runs/eco.rst |
-| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 0.8% (127 of 15,041 cells, be1f964) | `make vt-share` |
+| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, 29 checks, `frozen` among them, recorded | `make eco-slice`, `make eco-count`, `signoff run signoff/eamt_slice_eco.toml --record` at c6ff579 on the `make signoff` databases (row in 287ae5f), runs/eco.rst |
+| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.7% (931 of 12,034 cells) | `make vt-share` in `make signoff` |
 | mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
 | RTL coverage | 90% of lines and branches | slice 99.3% and 99.0%, top 99.0% and 98.6% | `signoff run --only coverage`, in CI |
 
@@ -63,17 +68,19 @@ share (`make vt-share`), the four-state reset simulation in Icarus
 (`make scan-flush-slice scan-flush-top`). Coverage and mutants run in CI. The
 review of the closure changes is in doc/design_review.rst (C1 to C8).
 
-Open, each with its figure in signoff/pending or here: `eamt_top` on the signed-off
-slice (its last whole sign-off run, on the previous slice, failed on setup, hold,
-slew, one clock pin, gate-level simulation and DRC); flat timing through the
-hierarchy (insertion 619 ps and skew 109 ps at SS on the previous slice); the
-top's ECO revision, whose script has run only on the previous base databases
-(runs/eco.rst), while the slice's ECO on the signed-off slice changes no cell; the
-hand-off
-views of both revisions and release 1.0. A whole `make signoff` from a clean
-checkout has not been run; its steps were run one by one. Weaknesses found and not
-yet mended: the reference model's reset does not clear the IPv6 holding register
-that the interface says reset clears (no case depends on it).
+Open, each with its figure in signoff/pending or here: `eamt_top`'s sign-off
+(the `make signoff` run at 2d61794 failed on setup, slew, routing, LVS and DRC, all
+on two causes: the nets to the table-write stages ran round the slices on M3 and
+M5, and the repair after routing wrote its database after extraction, which drops
+the router's patches); flat timing through the hierarchy (setup -52.0 ps at SS on
+the same path, hold -3.7 ps at FF on one key input); the top's ECO revision, whose
+script has run only on the previous base databases (runs/eco.rst); the hand-off
+views of both revisions (`make handoff`, whose script now also writes the top's
+LEF, Liberty and the SDC of each mode, has not yet run on signed-off databases);
+and release 1.0. The interface now states that the IPv6 record holding register
+has no reset, as the RTL and the reference model have it. Weaknesses found and
+not yet mended: the slice's view script takes the first of the kit's two SIMPLE
+RVT libraries at FF that a glob finds, where the flow names its file.
 
 ## Building
 
@@ -91,7 +98,7 @@ Verilog, KLayout and Python 3. `make model` also needs rumur.
 | `make top-route` | the top's clock tree, routing, GDS and picture with the slice's views |
 | `make top-result-route` | the ECO result-route estimate on the placed top; `RESULT_ROUTE_START=6_final` takes the routed top |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/, with their checksums |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF per corner and SDC of the func and shift modes of both levels of both revisions into build/handoff/base and build/handoff/eco, with their checksums |
 | `make eco-slice`, `make eco-top`, `make eco-count`, `make eco-signoff`, `make flat-timing-eco` | the ECO revision: each level's script on a copy of its routed database in build/eco/, the changed-instance count against 2% and 10% (`make eco-count-bad` shows it failing), sign-off of both levels' ECO configurations, and flat timing of that revision |
 | `make flat-timing`, `make outline-check`, `make power-sources` | own checks on the sign-off runs' results; each has a `-bad` target that shows it failing on a bad input |
 | `make reset-xcheck`, `make scan-flush-slice`, `make scan-flush-top`, `make vt-share` | the project's own checks; `make reset-xcheck-bad`, `scan-flush-bad` and `vt-share-bad` show each failing on a bad input |
