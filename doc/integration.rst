@@ -45,10 +45,51 @@ Clocks
 ------
 
 ``clk`` has a period of 1.0 ns and ``pclk`` of 10 ns, and the two are
-asynchronous. The block's clock insertion from the ``clk`` pin to any register
+asynchronous. ``clk`` enters at the southwest corner, where the chip's clock
+spine ends. The block's clock insertion from the ``clk`` pin to any register
 is at most 595 ps, and its skew at most 100 ps, at SS and at FF, so the chip
-balances its own registers against the block with those figures. ``pclk`` needs
-no balance with ``clk``. In ``shift`` mode every clock runs at 10 ns.
+balances its own registers against the block with those figures. Flat timing
+through both levels (``make flat-timing``) of the top rebuilt with the flow of
+commit 2f6aba6 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion to registers, min to max (mean)
+     - skew
+     - ``clk`` pin to the slices' clock pins
+   * - SS
+     - 492.5 to 549.6 ps (509.0)
+     - 57.1 ps
+     - 276.3 ps at ``u_slice0``
+   * - FF
+     - 364.2 to 409.0 ps (388.4)
+     - 44.8 ps
+     - 220.9 ps at ``u_slice0``
+
+``pclk`` needs no balance with ``clk``. In ``shift`` mode every clock runs at
+10 ns.
+
+Inside ``eamt_top`` each slice is one macro whose Liberty view carries its own
+clock latency from its ``clk`` pin to its registers, as ``report_clock_latency``
+gives it on the routed slice, early to late with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slice pin to registers
+     - spread
+   * - SS
+     - 200.2 to 267.4 ps
+     - 67.2 ps
+   * - FF
+     - 142.3 to 197.4 ps
+     - 55.1 ps
+   * - TT
+     - 163.9 to 220.5 ps
+     - 56.6 ps
 
 Resets
 ------
@@ -94,13 +135,13 @@ be1f964.
      - ``pclk``
      - 328
 
-In that netlist chain 16 sets the shift to 2,359 cycles a pattern, which is
-23.6 us at the 10 ns shift clock. The top's stitching now puts its ``clk`` flops
-behind the slice chains as well. In the placed top of the rebuild on the
-signed-off slice (runs/top_backend.rst, shift simulation of its final
-placement) the chains are 1,636 to 1,691 flops long and the ``pclk`` chain 328,
-so a pattern takes 1,691 shift cycles, 16.9 us. That netlist is not yet routed
-and signed off.
+In that netlist chain 16 set the shift to 2,359 cycles a pattern. The top's
+stitching now puts its ``clk`` flops behind the slice chains. The shift
+simulation of the routed netlist of the ``make signoff`` run at commit 2d61794
+(``make scan-flush-top``) passes with chains of 1,636 to 1,691 flops and the
+``pclk`` chain of 328, so a pattern takes 1,691 shift cycles, 16.9 us at the
+10 ns shift clock; the top rebuilt since changed only its routing stages, so
+its chains are those of that netlist (not simulated again).
 
 Budgets at the boundary
 -----------------------
@@ -134,22 +175,50 @@ driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. Clock uncertainty is
 Results have no ready. The receiver takes one result per cycle on each result
 port.
 
+Each slice is closed to the ECO column of the specification's port-budget
+table, the tighter of its two columns, in both revisions: ``key_*`` 600 ps
+input delay, ``key_ready`` 450 ps and ``res_*`` 750 ps output delay, counted
+from the mean clock arrival at the slice's registers. Its views carry those
+budgets; its sign-off run gave keys +69.8 ps and results +32.3 ps at SS.
+
 Power
 -----
 
 The block has one supply net and one ground net on M7 straps over the whole die,
 at a pitch of at most 20 um. The chip feeds it where its M8 straps cross those
-M7 straps. The block's static IR drop is at most 3% per rail from those
-crossings to the cells, of which the top takes 2.0% and each slice 1.0%, with
-its SRAMs counted at 2.0 mW for each 256x32 or 256x64 and 3.5 mW for each
-256x128. The block routes signals on M1 to M7, so the chip may use M8 and above
-over it.
+M7 straps; those crossings are the supply sources of the sign-off runs (the
+slice's are where the top's M7 straps cross its M6 pins, written by
+``make power-sources``). The block's static IR drop is at most 3% per rail from
+those crossings to the cells, of which the top takes 2.0% and each slice 1.0%.
+The block routes signals on M1 to M7, so the chip may use M8 and above over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at TT
+     - static IR drop
+     - run
+   * - ``eamt_slice``
+     - 43.48 mW (estimate)
+     - 0.53%
+     - sign-off run of the slice in ``make signoff`` at 2d61794
+   * - ``eamt_top``, slices included
+     - 182.84 mW (estimate)
+     - VSS 1.51%, VDD 0.60%
+     - sign-off run of the top in ``make signoff`` at 2d61794
+
+The SRAMs have typical models only, with 2.0 mW counted for each 256x32 or
+256x64 and 3.5 mW for each 256x128, so every power and IR figure above is an
+estimate, and so is the timing of every path that starts or ends at an SRAM.
 
 Views delivered
 ---------------
 
-Each revision delivers the following views of ``eamt_top``: GDS, a LEF abstract,
-Liberty at SS, FF and TT, the gate netlist, SPEF and the SDC of the ``func`` and
-``shift`` modes. The ``eamt_slice`` partition is delivered with its own GDS, LEF
-abstract, Liberty and netlist, as used inside the top. The SRAMs have typical
+``make handoff`` writes, for each revision (``build/handoff/base`` and
+``build/handoff/eco``) and each level: the GDS (the top's with the slices
+merged), a LEF abstract, Liberty at SS, FF and TT (each corner written in a
+session of its own, the clock port without a driving cell), the gate netlist,
+SPEF at SS, FF and TT from the sign-off run, and the SDC of the ``func`` and
+``shift`` modes, with a manifest of SHA-256 sums. The SRAMs have typical
 models only, so timing and power figures that rest on them are estimates.

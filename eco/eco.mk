@@ -64,7 +64,7 @@ eco-slice: $(ECO_SLICE)/final_views/eamt_slice.lef
 # top: result pins to the north edge, LVT repeaters on the kept M7 tracks,
 # repair to the ECO budgets with the ECO slice's views, route, fill, GDS
 ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt_slice.lef \
-	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl $(FLOW_MK_DIR)/eamt_top/strips.tcl \
+	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl \
 	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl eamt_top/eco.tcl)
 eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)

@@ -13,11 +13,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# the top's base revision keeps the vertical layers in the strips beside the
-# slices for the nets that start or end there (flow/eamt_top/strips.tcl)
-if {$::env(ECO_LEVEL) eq "eamt_top"} {
-  source $::env(FLOW_DIR)/eamt_top/strips.tcl
-}
+# The base revision's strips beside the slices (flow/eamt_top/strips.tcl)
+# are not applied here: with them, this whole-level global route of the top's
+# ECO on the rebuilt base overflowed by 4,987 (M3 2,530, M2 1,424) and stopped
+# with GRT-0116.
 
 # The global router gives the slices no capacity on any layer, M7 included,
 # although their abstract blocks only M1 to M6, so it sent the result buses up

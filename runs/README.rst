@@ -272,16 +272,36 @@ the die.
      -
      - 188.136 x 118.26
      - eco.rst
-   * - top with the strips kept for their own nets (r2)
+   * - top with the strips kept for their own nets, 2f6aba6 (sign-off OPEN on slew, record of be1f964 differs)
      - top
-     - detailed route
-     - +74.5 (flow)
-     -
-     - -1.6 (flow)
+     - GDS, sign-off run
+     - +52.6
+     - 0
+     - +2.2 (FF)
      - 0
      - 0
      - 209.736 x 574.56
      - top_backend.rst
+   * - flat timing of that top (FLAT PASS)
+     - both
+     - sign-off results
+     - +24.6
+     - 0
+     - +2.2
+     -
+     -
+     -
+     - ``make flat-timing``
+   * - top ECO with the strips' settings (failed)
+     - top
+     - ECO global route
+     -
+     -
+     -
+     - 4,987
+     -
+     - 209.736 x 574.56
+     - eco.rst
    * - testbench and mutants
      - both
      - RTL

@@ -179,3 +179,44 @@ Not run or not met
 The top's ECO revision on the rebuilt base top, its sign-off, flat timing of
 the ECO revision (``make flat-timing-eco``) and its hand-off views are not run.
 
+
+ECO of the top on the rebuilt base
+----------------------------------
+
+The top's ECO (``make eco-top`` at 4 threads) on the base top rebuilt at
+2f6aba6 stopped at its whole-level global route with GRT-0116 and 4,987 of
+overflow (M3 2,530, M2 1,424, M5 395, M4 279, M7 206, M6 153), with the base
+revision's strip settings applied in ``eco/route.tcl``. The ECO's route no
+longer applies them, and the ECO ran again on the same base (``make eco-top``
+at 6 threads), to GDS:
+
+.. code-block:: text
+
+   base: u_slice0 results 221.9 ps, keys 27.6 ps, key hold 11.8 ps
+   base: u_slice1 results 224.0 ps, keys -2.7 ps, key hold 11.7 ps
+   base: u_slice2 results 217.6 ps, keys 3.3 ps, key hold 14.8 ps
+   base: u_slice3 results 207.0 ps, keys -25.9 ps, key hold 18.2 ps
+   base: all paths, worst setup -25.9 ps, worst hold 2.2 ps
+   ECO: u_slice0 results 91.2 ps, keys 25.4 ps, key hold 23.1 ps
+   ECO: u_slice1 results 168.9 ps, keys 31.1 ps, key hold 18.4 ps
+   ECO: u_slice2 results 146.9 ps, keys 57.5 ps, key hold 25.4 ps
+   ECO: u_slice3 results 168.5 ps, keys 8.0 ps, key hold 31.7 ps
+   ECO: all paths, worst setup 8.0 ps, worst hold 2.5 ps
+   M7 blockages taken out: 15
+   u_slice0 bus on the north edge from x = 182.800 to 208.656 um
+   u_slice1 bus on the north edge from x = 156.816 to 182.672 um
+   u_slice2 bus on the north edge from x = 130.704 to 156.624 um
+   u_slice3 bus on the north edge from x = 105.936 to 130.576 um
+
+"base" is the rebuilt base top read against the ECO budgets (results at 500 ps
+and keys at 550 ps output and input delay) before any change; "ECO" is the
+routed ECO database with its own extraction. ``make eco-count``:
+
+.. code-block:: text
+
+   ECO PASS build/eco/eamt_slice/6_final.odb: 0 changed (0 added, 0 resized, 0 moved, 0 removed) of 28974 standard cells, 0.00% against at most 2%; flops and macros unchanged
+   ECO PASS build/eco/eamt_top/6_final.odb: 723 changed (720 added, 3 resized, 0 moved, 0 removed) of 12239 standard cells, 5.91% against at most 10%; flops and macros unchanged
+
+The ECO top's sign-off run (``signoff/eamt_top_eco.toml``) had not finished when
+this record was written, and flat timing of the ECO revision
+(``make flat-timing-eco``) has not been run on it.

@@ -351,8 +351,43 @@ Causes read from the run:
   more with their minimum input delay 8 ps early.
 
 The rebuilt top (``make top-route TOP_RESULTS=build/flow/eamt_top_r2`` at
-8 threads) reached detailed routing with setup +74.5 ps, hold -1.6 ps and 56
-slew violations, against -38.3 ps, -0.1 ps and 112 before the change; its
-global route had no overflow and its repair at global route ended at
-+22.2 ps. Its repair after routing and its sign-off run had not finished when
-this record was written.
+8 threads, on 2f6aba6's flow; its folder then took the place of
+``build/flow/eamt_top``) reached detailed routing with setup +74.5 ps, hold
+-1.6 ps and 56 slew violations, against -38.3 ps, -0.1 ps and 112 before the
+change; its global route had no overflow and its repair at global route ended
+at +22.2 ps. The repair after routing added or resized 191 cells, routed the
+level again to 0 violations and ended at setup +52.6 ps, hold +2.2 ps and 17
+slew violations; the threshold swaps then found no cell to swap.
+
+Its sign-off run (``signoff run signoff/eamt_top.toml``, -j 7) passed 28
+checks, among them slack (setup +52.6 ps at SS, hold +2.2 ps at FF), routing,
+LVS, DRC on the GDS with the slices merged (1,502 s), gate-level simulation
+and IR drop, and stayed open on one check:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 17 pins over; worst u_broadcast/slice_stage[3].data_q[94]$_DFF_P_/D 0.4181 ns (at most 0.32)
+         fail slew/func/TT: 8 pins over
+         fail slew/func/FF: 5 pins over
+   FAIL  record       17 of 20 items passed
+         fail setup_slack_ns: 0.052583, recorded as -0.099858 (within 0.02)
+
+The record compares with be1f964's row; a run with ``--record`` follows.
+``make flat-timing`` on this top and the slice's sign-off results passes:
+
+.. code-block:: text
+
+   SS  setup_wns_ps = 24.6   hold_wns_ps = 19.9   insertion_max_ps = 549.6   insertion_mean_ps = 509.0   skew_ps = 57.1
+   FF  setup_wns_ps = 296.4  hold_wns_ps = 2.2    insertion_max_ps = 409.0   insertion_mean_ps = 388.4   skew_ps = 44.8
+   FLAT PASS flat timing of build/signoff/eamt_top and build/signoff/eamt_slice: insertion at most 595 ps, skew at most 100 ps, no negative slack
+
+Insertion rose by 94 ps at SS from the ``make signoff`` run (455.8 ps): the
+trunk took 88.2 ps against 71.2, the leg to ``u_slice0`` 188.1 ps against
+128.6, and the slice pins 276.3 ps against 199.8. The trunk and legs ran on M5
+in the west strip (Second pass), where the strips' settings now keep M5 at
+10%; that the legs moved to a lower layer is the likely cause, not yet read
+from the routed wires. The clock nets should be exempt from the strips' rule
+in the next run. The remaining slews are on stage nets
+whose drivers are already SLVT; they need stronger repeaters or another
+repair round, which changes cells' footprints and so the routes.

@@ -15,37 +15,36 @@ changed only with a report as the reason (doc/spec.rst, RTL freeze). `eamt_slice
 signs off: its whole sign-off run ends SIGNOFF PASS, with its keys and results held
 to the ECO revision's budgets, the larger column of the port-budget table, and its
 ECO revision signs off too (recorded in runs/signoff.csv). One `make signoff` was
-run from an empty build/ at commit 2d61794: 11 of its 13 steps passed, among them
-both levels' routes, the slice's sign-off run and the project's own checks;
-`eamt_top`'s sign-off run and flat timing failed, and their misses stand in
-signoff/pending. Clock insertion and skew through the hierarchy now meet their
-targets at SS and FF in that run. The top's flow has since been changed at the
-causes of its misses (runs/top_backend.rst, Third pass); that rebuilt top has not
-yet been through its sign-off run. The top's ECO revision and the hand-off views
-are open.
+run from an empty build/ at commit 2d61794: 11 of its 13 steps passed; the top's
+sign-off run and flat timing failed. The top's flow was then changed at the causes
+(runs/top_backend.rst, Third pass) and the top rebuilt on 2f6aba6's flow: its
+sign-off run passes 28 checks, setup, hold, routing, LVS and DRC among them, and
+stays open on 17 slew pins at SS; flat timing through the hierarchy passes at SS
+and FF on it. The top's ECO revision, the hand-off views and release 1.0 are open.
 
 ## Targets and results
 
 Figures are from the runs named; runs/README.rst gives the commit of each. The
-slice's, the top's and the flat figures come from the `make signoff` run at commit
-2d61794 (build/ emptied first); the slice's equal those of its recorded sign-off
-run of commit 5a93308. The ECO rows name their own runs.
+slice's figures come from the `make signoff` run at commit 2d61794 (build/ emptied
+first) and equal those of its recorded sign-off run of commit 5a93308; the top's
+and the flat figures from the top rebuilt with the flow of commit 2f6aba6 and its
+sign-off run. The ECO rows name their own runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, `eamt_slice` | 1.0 ns | setup slack +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS | `signoff run signoff/eamt_slice.toml`, runs/slice_backend.rst |
 | slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | keys +69.8 ps, results +32.3 ps at SS | same run |
-| core clock at SS, `eamt_top` | 1.0 ns | setup -52.0 ps (reset register to `u_slice3`'s table-write stage), hold +24.0 ps at SS, +3.5 ps at FF: missed; also missed: slew (117 pins), routing and LVS (router patches dropped), DRC | `signoff run signoff/eamt_top.toml` in `make signoff`, runs/top_backend.rst |
-| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup -52.0 ps, hold +19.9 ps; FF setup +233.5 ps, hold -3.7 ps (key1_addr[7] into `u_slice1`): missed | `make flat-timing` in `make signoff` |
-| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 455.8 ps (mean 433.7), skew 54.6 ps; FF at most 343.9 ps, skew 48.3 ps; slice pins 199.8 to 203.3 ps at SS: met | `make flat-timing` in `make signoff` |
+| core clock at SS, `eamt_top` | 1.0 ns | setup +52.6 ps at SS, hold +2.2 ps at FF; sign-off passes 28 checks and stays open on slew (17 pins at SS, worst 418.1 ps against 320) | `signoff run signoff/eamt_top.toml` on the top rebuilt at 2f6aba6, runs/top_backend.rst |
+| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +24.6 ps, hold +19.9 ps; FF setup +296.4 ps, hold +2.2 ps: FLAT PASS | `make flat-timing` on that top |
+| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 549.6 ps (mean 509.0), skew 57.1 ps; FF at most 409.0 ps, skew 44.8 ps; slice pins 276.3 ps at SS: met (455.8 ps and 54.6 ps at SS in the `make signoff` run at 2d61794) | `make flat-timing` on that top |
 | slice clock insertion and spread | 300 ps, 50 ps | 224.4 to 258.9 ps at SS (34.5 ps), 157.5 to 188.1 ps at FF (30.6 ps) | sign-off run of the slice, runs/slice_backend.rst |
 | throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst |
 | latency, key to result | at most 26 cycles | 24 | bench run workload |
 | cells | about 114,000 | 116,202 at synthesis (`NUM_DOMAINS` 6) | runs/synthesis_domains.rst |
 | slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
 | die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
-| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% on VSS, 0.60% on VDD | sign-off `ir` in `make signoff` |
-| ECO result route, 500 ps output delay | slack 0 or more, repeaters within 10% of the top | on the routed top: -121.2 ps from `u_slice0`, -69.1 ps from `u_slice1`, keys at 550 ps -160.8 ps, with 436 repeaters, 288 resized and 2 moved, 726 against 1,501: missed (on the placed top +78.0 ps) | `make top-result-route RESULT_ROUTE_START=6_final`, runs/result_route.rst |
+| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% on VSS, 0.60% on VDD (`make signoff` at 2d61794) | sign-off `ir` |
+| ECO revision, top: results at 500 ps, keys at 550 ps | slack 0 or more, at most 10% of the top's cells changed | results +91.2 ps (u_slice0) to +168.9 ps, keys +8.0 ps (u_slice3), hold +2.5 ps; 723 of 12,239 cells changed (5.91%); sign-off run not yet finished | `make eco-top` and `make eco-count` on the top rebuilt at 2f6aba6, runs/eco.rst |
 | ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, 29 checks, `frozen` among them, recorded | `make eco-slice`, `make eco-count`, `signoff run signoff/eamt_slice_eco.toml --record` at c6ff579 on the `make signoff` databases (row in 287ae5f), runs/eco.rst |
 | SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.7% (931 of 12,034 cells) | `make vt-share` in `make signoff` |
 | mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
@@ -68,19 +67,22 @@ share (`make vt-share`), the four-state reset simulation in Icarus
 (`make scan-flush-slice scan-flush-top`). Coverage and mutants run in CI. The
 review of the closure changes is in doc/design_review.rst (C1 to C8).
 
-Open, each with its figure in signoff/pending or here: `eamt_top`'s sign-off
-(the `make signoff` run at 2d61794 failed on setup, slew, routing, LVS and DRC, all
-on two causes: the nets to the table-write stages ran round the slices on M3 and
-M5, and the repair after routing wrote its database after extraction, which drops
-the router's patches); flat timing through the hierarchy (setup -52.0 ps at SS on
-the same path, hold -3.7 ps at FF on one key input); the top's ECO revision, whose
-script has run only on the previous base databases (runs/eco.rst); the hand-off
-views of both revisions (`make handoff`, whose script now also writes the top's
-LEF, Liberty and the SDC of each mode, has not yet run on signed-off databases);
-and release 1.0. The interface now states that the IPv6 record holding register
-has no reset, as the RTL and the reference model have it. Weaknesses found and
-not yet mended: the slice's view script takes the first of the kit's two SIMPLE
-RVT libraries at FF that a glob finds, where the flow names its file.
+Open, each with its figure in signoff/pending or here: `eamt_top`'s slew (17
+pins at SS on table-write stage nets whose drivers are already SLVT); the top's
+ECO revision's sign-off run and its flat timing (its route with the base's strip
+settings overflowed; without them it reached GDS on the rebuilt base with
+results at least +91.2 ps, keys +8.0 ps at the ECO budgets and 723 of 12,239
+cells changed, 5.91% against 10%, runs/eco.rst); the hand-off views of both revisions
+(`make handoff`, whose script now also writes the top's LEF, Liberty and the SDC
+of each mode, has not yet run on signed-off databases); and release 1.0. The
+insertion through the hierarchy rose by 94 ps at SS with the strips' settings,
+likely because the clock legs left M5 in the west strip, and stays within its
+target. The interface now states that the IPv6 record holding register has no
+reset, as the RTL and the reference model have it. Weaknesses found and not yet
+mended: the slice's view script takes the first of the kit's two SIMPLE RVT
+libraries at FF that a glob finds, where the flow names its file; the key-input
+hold margin in the top's repair after routing stands in for a flat-versus-view
+hold difference whose cause is not settled.
 
 ## Building
 
