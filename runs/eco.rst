@@ -217,6 +217,21 @@ routed ECO database with its own extraction. ``make eco-count``:
    ECO PASS build/eco/eamt_slice/6_final.odb: 0 changed (0 added, 0 resized, 0 moved, 0 removed) of 28974 standard cells, 0.00% against at most 2%; flops and macros unchanged
    ECO PASS build/eco/eamt_top/6_final.odb: 723 changed (720 added, 3 resized, 0 moved, 0 removed) of 12239 standard cells, 5.91% against at most 10%; flops and macros unchanged
 
-The ECO top's sign-off run (``signoff/eamt_top_eco.toml``) had not finished when
-this record was written, and flat timing of the ECO revision
-(``make flat-timing-eco``) has not been run on it.
+The ECO top's sign-off run (``signoff run signoff/eamt_top_eco.toml -D base=build/flow
+-D eco=build/eco -D signoff=build/signoff``, -j 6) ended SIGNOFF FAIL: 17 checks
+passed and 14 failed. The first lines of the failures read:
+
+.. code-block:: text
+
+   fail SS: 720 of 14084 loaded nets have no or partial parasitics (unrouted or open?): eco_repeater_0, eco_repeater_1, eco_repeater_2, eco_repeater_3, eco_repeater_4 and 715 more
+   fail slew/func/SS: 107 pins over; worst u_broadcast/slice_stage[2].data_q[63]$_DFF_P_/D 0.4978 ns (at most 0.32)
+   fail rules/Short/M6: 2 in .../routing/violations.txt: VDD and net3296 at 12.809 295.824 um, inst:u_slice1 and net3296 at 12.270 295.824 um
+   fail shorts: 1 shorts: VDD to net3296
+   fail eamt_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+The ECO's 720 repeaters have no parasitics in sign-off's extraction, so the
+ECO's own slack figures above rest on an extraction that sign-off does not
+reproduce; without the strips' settings the stage nets detour again (107 slew
+pins); one net shorts to VDD at ``u_slice1``'s west edge. None of these has
+been mended, and flat timing of the ECO revision (``make flat-timing-eco``) has
+not been run.

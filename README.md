@@ -34,7 +34,7 @@ sign-off run. The ECO rows name their own runs.
 |---|---|---|---|
 | core clock at SS, `eamt_slice` | 1.0 ns | setup slack +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS | `signoff run signoff/eamt_slice.toml`, runs/slice_backend.rst |
 | slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | keys +69.8 ps, results +32.3 ps at SS | same run |
-| core clock at SS, `eamt_top` | 1.0 ns | setup +52.6 ps at SS, hold +2.2 ps at FF; sign-off passes 28 checks and stays open on slew (17 pins at SS, worst 418.1 ps against 320) | `signoff run signoff/eamt_top.toml` on the top rebuilt at 2f6aba6, runs/top_backend.rst |
+| core clock at SS, `eamt_top` | 1.0 ns | setup +52.6 ps at SS, hold +2.2 ps at FF; SIGNOFF OPEN: 28 checks pass, slew stays open (17 pins at SS, worst 418.1 ps against 320); recorded with `--record` | `signoff run signoff/eamt_top.toml` on the top rebuilt at 2f6aba6, runs/top_backend.rst |
 | flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +24.6 ps, hold +19.9 ps; FF setup +296.4 ps, hold +2.2 ps: FLAT PASS | `make flat-timing` on that top |
 | clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 549.6 ps (mean 509.0), skew 57.1 ps; FF at most 409.0 ps, skew 44.8 ps; slice pins 276.3 ps at SS: met (455.8 ps and 54.6 ps at SS in the `make signoff` run at 2d61794) | `make flat-timing` on that top |
 | slice clock insertion and spread | 300 ps, 50 ps | 224.4 to 258.9 ps at SS (34.5 ps), 157.5 to 188.1 ps at FF (30.6 ps) | sign-off run of the slice, runs/slice_backend.rst |
@@ -44,7 +44,7 @@ sign-off run. The ECO rows name their own runs.
 | slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
 | die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
 | static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% on VSS, 0.60% on VDD (`make signoff` at 2d61794) | sign-off `ir` |
-| ECO revision, top: results at 500 ps, keys at 550 ps | slack 0 or more, at most 10% of the top's cells changed | results +91.2 ps (u_slice0) to +168.9 ps, keys +8.0 ps (u_slice3), hold +2.5 ps; 723 of 12,239 cells changed (5.91%); sign-off run not yet finished | `make eco-top` and `make eco-count` on the top rebuilt at 2f6aba6, runs/eco.rst |
+| ECO revision, top: results at 500 ps, keys at 550 ps | slack 0 or more, at most 10% of the top's cells changed | results +91.2 ps (u_slice0) to +168.9 ps, keys +8.0 ps (u_slice3), hold +2.5 ps by the ECO's own extraction; 723 of 12,239 cells changed (5.91%); its sign-off run fails (720 repeater nets without parasitics, 107 slew pins, one short to VDD) | `make eco-top` and `make eco-count` on the top rebuilt at 2f6aba6, runs/eco.rst |
 | ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, 29 checks, `frozen` among them, recorded | `make eco-slice`, `make eco-count`, `signoff run signoff/eamt_slice_eco.toml --record` at c6ff579 on the `make signoff` databases (row in 287ae5f), runs/eco.rst |
 | SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.7% (931 of 12,034 cells) | `make vt-share` in `make signoff` |
 | mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
@@ -69,7 +69,8 @@ review of the closure changes is in doc/design_review.rst (C1 to C8).
 
 Open, each with its figure in signoff/pending or here: `eamt_top`'s slew (17
 pins at SS on table-write stage nets whose drivers are already SLVT); the top's
-ECO revision's sign-off run and its flat timing (its route with the base's strip
+ECO revision, whose sign-off run fails (runs/eco.rst) and whose flat timing has
+not been run (its route with the base's strip
 settings overflowed; without them it reached GDS on the rebuilt base with
 results at least +91.2 ps, keys +8.0 ps at the ECO budgets and 723 of 12,239
 cells changed, 5.91% against 10%, runs/eco.rst); the hand-off views of both revisions
