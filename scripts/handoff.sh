@@ -41,7 +41,7 @@ views() {
 for revision in "base ${FLOW_BUILD:-build/flow} '' constraints/eamt_top.sdc" "eco ${ECO_BUILD:-build/eco} -eco constraints/eamt_top_eco.sdc"; do
   eval set -- $revision
   name=$1 flow=$2 suffix=$3 top_sdc=$4
-  work=build/handoff_work/$name
+  work=${HANDOFF_WORK:-build/handoff_work}/$name
 
   # slice: its own views, written from its routed database one corner a session
   slice=$flow/eamt_slice

@@ -1,7 +1,7 @@
 FLOW_BUILD ?= build/flow
 POWER_SOURCES ?= signoff/eamt_slice.sources.toml
 
-.PHONY: signoff handoff flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad
+.PHONY: signoff handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad
 
 # every level to GDS, both sign-off runs and the own checks; takes hours
 signoff:
@@ -10,6 +10,9 @@ signoff:
 # GDS, netlist, parasitics and constraints of both levels, the slice's LEF and Liberty
 handoff:
 	FLOW_BUILD=$(FLOW_BUILD) bash scripts/handoff.sh
+
+handoff-bad:
+	FLOW_BUILD=$(FLOW_BUILD) bash tests/handoff_fails.sh
 
 # timing through the hierarchy from both sign-off runs' netlists and parasitics
 flat-timing:

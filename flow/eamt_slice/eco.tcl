@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/lib.tcl
+source [file join [file dirname [file normalize [info script]]] .. kit_libs.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {L R SL} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_*.lib*] 0]
+    read_liberty [kit_nldm_lib $group $vt FF]
   }
 }
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {

@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] .. kit_libs.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 set views $::env(SLICE_VIEWS)
@@ -7,7 +8,7 @@ set_thread_count $::env(NUM_CORES)
 # corner's clock to output, which hides hold at the top.
 foreach vt {L R SL} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
+    read_liberty [kit_nldm_lib $group $vt ${corner}]
   }
 }
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {

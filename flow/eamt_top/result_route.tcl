@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib.tcl
+source [file join [file dirname [file normalize [info script]]] .. kit_libs.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(TOP_RESULTS)
 set_thread_count $::env(NUM_CORES)
@@ -6,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 # slow corner, functional mode, with the ECO revision's port budgets
 foreach vt {L R SL} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+    read_liberty [kit_nldm_lib $group $vt SS]
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib

@@ -54,18 +54,35 @@ proc data_cell {pin} {
   return $inst
 }
 
+# pins over the slew limit at either corner; report_check_types prints its
+# report, so it is caught in a variable (read as its return value, it was
+# empty, and the swaps for slew below found nothing in the runs up to 2f6aba6)
+proc slew_violators {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    # the body runs in the helper's own frame, so the corner goes in by value
+    with_output_to_variable report [list report_check_types -max_slew -violators -scenes $corner]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        dict set pins $pin_name 1
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] && ![dict size $pins]} {
+    error "route_swap.tcl: [sta::max_slew_violation_count] slew violations, but none read from the report"
+  }
+  return [dict keys $pins]
+}
+
 # drivers of the nets over the slew limit at either corner
 set swapped 0
 for {set round 0} {$round < 3 && [sta::max_slew_violation_count]} {incr round} {
-  foreach corner $::env(CORNERS) {
-    foreach line [split [report_check_types -max_slew -violators -scenes $corner] "\n"] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-      set net [get_nets -of_objects [get_pins $pin_name]]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        set inst [data_cell $driver]
-        if {$inst ne "NULL"} {
-          incr swapped [faster $inst]
-        }
+  foreach pin_name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [data_cell $driver]
+      if {$inst ne "NULL"} {
+        incr swapped [faster $inst]
       }
     }
   }
@@ -84,5 +101,110 @@ for {set round 0} {$round < 4 && [sta::worst_slack -max] < 0} {incr round} {
 }
 utl::info FLW 981 "$swapped cells moved to a faster threshold"
 report_state "threshold swaps"
+
+# A repeater that still drives a net over the slew limit is made stronger in
+# place. In the third repair round of the top at 8 threads (flow of this
+# commit), three stage nets were left at up to 375 ps: each driven by a BUFx2
+# across a slice along a detour of 210 um on M2, M3 and M5 that the rounds'
+# incremental global route gave it. A stronger cell of the same function has
+# a larger footprint, so it is legalized with every other cell locked, and
+# only the nets on the resized cells lose their wires and are routed again
+# over the rest of the routed level.
+proc stronger {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> kind size suffix vt]} {
+    return 0
+  }
+  foreach next {2 3 4 5 6 8 10 11 12 13 16 20 24} {
+    if {$next <= $size} continue
+    foreach candidate [list ${kind}x${next}_ASAP7_75t_$vt ${kind}x${next}f_ASAP7_75t_$vt] {
+      set twin [[ord::get_db] findMaster $candidate]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {$twin ne "NULL" && !$barred} {
+        $inst swapMaster $twin
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set upsized {}
+if {[sta::max_slew_violation_count]} {
+  # the global router follows the changes from here on
+  source $::env(FLOW_DIR)/eamt_top/route.tcl
+  global_route -start_incremental
+  foreach pin_name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [data_cell $driver]
+      if {$inst eq "NULL" || [dict exists $upsized [$inst getName]]} continue
+      set before [[$inst getMaster] getName]
+      # one size up at a time, at most four, until the net's pins meet
+      for {set step 0} {$step < 4} {incr step} {
+        set over 0
+        foreach pin [get_pins -of_objects $net] {
+          if {[get_full_name $pin] in [slew_violators]} {
+            set over 1
+          }
+        }
+        if {!$over || ![stronger $inst]} break
+      }
+      if {[[$inst getMaster] getName] ne $before} {
+        dict set upsized [$inst getName] "$before -> [[$inst getMaster] getName]"
+      }
+    }
+  }
+}
+dict for {name change} $upsized {
+  utl::info FLW 989 "stronger driver $name: $change"
+}
+
+if {[dict size $upsized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  set nets {}
+  dict for {name change} $upsized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_2_route_swap_congestion.rpt
+  utl::info FLW 990 "[dict size $upsized] drivers made stronger, [dict size $nets] nets routed again"
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_swap_drc.rpt
+  # written before extraction, which drops the router's patches
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_swap.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_swap.spef
+  }
+  report_state "stronger drivers"
+} else {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
 report_vt_share
-write_db $::env(RESULTS_DIR)/5_2_route.odb
