@@ -391,3 +391,48 @@ from the routed wires. The clock nets should be exempt from the strips' rule
 in the next run. The remaining slews are on stage nets
 whose drivers are already SLVT; they need stronger repeaters or another
 repair round, which changes cells' footprints and so the routes.
+
+
+Fourth pass: repair rounds, slew swaps that read their report, stronger drivers
+------------------------------------------------------------------------------
+
+This machine was new, with build/ empty. ``make slice-route`` and
+``make top-route`` ran at 8 threads on the flow of commit 74a4a46 (the flow
+of f5a28ba, which only takes the slew row out of the pending list). The
+slice's sign-off run gave its figures of the recorded runs again (SIGNOFF
+PASS; setup +32.3 ps at SS, hold +2.1 ps at FF, 43.48 mW).
+
+Causes found in the top's flow:
+
+- The threshold swaps for slew in ``route_swap.tcl`` read the violators from
+  the return value of ``report_check_types``, which prints its report and
+  returns nothing, so they never found a driver; the "drivers already SLVT"
+  of the third pass was that empty list. They now catch the report in a
+  variable and stop with an error if the count of violations is not zero
+  and no pin was read.
+- A single repair round after routing leaves the slews that its own new
+  wires make. The repair after routing now runs up to three rounds, each on
+  the extracted wires of the round before, the later ones with a slew margin
+  of 20%.
+- The last slews in this run were three stage nets driven by BUFx2 across
+  ``u_slice0`` along detours of about 210 um on M2, M3 and M5. The drivers
+  are made stronger in place, legalized with every other cell locked, and
+  only their six nets are routed again over the routed level.
+
+The top's steps, from the flow's own reports at SS (setup) and FF (hold):
+
+.. code-block:: text
+
+   global route           overflow 0
+   detailed route:        setup WNS 78.7 ps, hold WNS 2.0 ps, 30 slew violations
+   repair round 1:        61 cells added or resized, every net routed again: setup 20.7 ps, hold 5.0 ps, 14 slew violations
+   repair round 2:        106 cells: setup -45.2 ps, hold 4.0 ps, 44 slew violations
+   repair round 3:        51 cells: setup -65.7 ps, hold 4.3 ps, 6 slew violations
+   threshold swaps:       18 cells: setup 28.3 ps, hold 4.3 ps, 6 slew violations
+   stronger drivers:      wire4381 BUFx2 -> BUFx4, wire4382 and wire4383 BUFx2 -> BUFx3 (SLVT), 6 nets routed
+                          again, 0 router violations in 3 min 41 s: setup 28.3 ps, hold 4.3 ps, 0 slew violations
+
+The second and third rounds routed every net again and lost setup on the
+reset's path to ``u_slice3``'s stage (-65.7 ps) while they took the slews from
+14 to 6; the threshold swaps then won it back. The rounds' whole-level route is
+a weakness: each round moves wires that it did not need to move.

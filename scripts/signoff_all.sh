@@ -61,8 +61,11 @@ sources() {
 step slice_route "" make slice-route
 step top_route "slice_route" make top-route
 step power_sources "slice_route top_route" sources
-step slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --out $results/eamt_slice
-step top_signoff "top_route" signoff run signoff/eamt_top.toml --out $results/eamt_top
+# each sign-off run writes its figures to runs/signoff.csv (--record), which
+# its record check compares with the level's last row; the rows are then
+# committed from this checkout
+step slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
+step top_signoff "top_route" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
 step flat_timing "" bash scripts/flat_timing.sh
 step slvt_slice "" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
 step slvt_top "" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
