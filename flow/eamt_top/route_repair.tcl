@@ -64,15 +64,20 @@ proc repair_round {round} {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
-  # Flat timing through both levels read the hold of a key input 7 ps worse
-  # at FF than this analysis with the slice's views (key1_addr[7] into
-  # u_slice1: -3.7 ps flat, where the views gave it more than the 5 ps
-  # margin); the difference lies in the capture side that the slice's view
-  # models, and its cause is not yet settled. The key inputs are therefore
-  # repaired with their minimum input delay 8 ps early, and the SDC is then
+  # Flat timing through both levels reads the hold of the key inputs worse
+  # at FF than this analysis with the slice's views: key1_addr[7] into
+  # u_slice1 at -3.7 ps flat on the 2d61794 run, and, with these inputs
+  # repaired 8 ps early, key0_addr[7] into u_slice0 at -5.8 ps flat on the
+  # top of 74a4a46's flow. There the slice's FF view gives key_addr[7] a hold
+  # constraint of 131.4 ps (falling), where the flat path needs 157.9 ps from
+  # the slice's clock pin (capture clock 200.4 ps, data 48.7 ps, hold 6.2 ps
+  # inside the slice): the view is 26.5 ps short, which the derates of its
+  # clock path and the slew at its clock pin may explain; this is not
+  # settled. The key inputs are therefore repaired with their minimum input
+  # delay 28 ps early (the 26.5 ps and a little more), and the SDC is then
   # read again.
   set key_inputs [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
-  set_input_delay {*}$::core -min -8 $key_inputs
+  set_input_delay {*}$::core -min -28 $key_inputs
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
   # at the global level, where the SDC and the sign-off helpers it reads
   # keep their variables
