@@ -99,7 +99,10 @@ proc freeze_clock_flops_macros {} {
 
 # A repeater ahead of the net's loads: the net keeps its loads and its name,
 # which a port's net must keep, and its driver moves to a new net that feeds
-# the repeater.
+# the repeater. The new net is named apart from the repeater: sign-off's run
+# on the top's ECO found no parasitics for any of the 720 new nets when each
+# had its repeater's name, the likely cause being that a Verilog module may
+# not hold a wire and an instance of one name.
 proc insert_repeater {net master x y name} {
   set block [ord::get_db_block]
   set driver ""
@@ -108,7 +111,7 @@ proc insert_repeater {net master x y name} {
       set driver $iterm
     }
   }
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block ${name}_in]
   $driver disconnect
   $driver connect $inner
   set repeater [odb::dbInst_create $block $master $name]

@@ -14,9 +14,16 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The base revision's strips beside the slices (flow/eamt_top/strips.tcl)
-# are not applied here: with them, this whole-level global route of the top's
-# ECO on the rebuilt base overflowed by 4,987 (M3 2,530, M2 1,424) and stopped
-# with GRT-0116.
+# are not applied here. With both strips, this whole-level global route of
+# the top's ECO on the base rebuilt at 2f6aba6 overflowed by 4,987 (M3 2,530,
+# M2 1,424) and stopped with GRT-0116, since the result buses rise in the
+# east strip from the slices' east edges to their repeaters. With the west
+# strip alone it routed globally without overflow, but the routed ECO of the
+# top of 74a4a46's flow then missed on u_slice0's results by 382.2 ps (a span
+# from a repeater to its pin at 548 ps at SS) and kept one short on M6 at
+# u_slice1's west edge (runs/eco.rst). Without the strips the stage nets go
+# round the slices, which sign-off reads as slew (107 pins on the 2f6aba6
+# base).
 
 # The global router gives the slices no capacity on any layer, M7 included,
 # although their abstract blocks only M1 to M6, so it sent the result buses up

@@ -235,3 +235,52 @@ reproduce; without the strips' settings the stage nets detour again (107 slew
 pins); one net shorts to VDD at ``u_slice1``'s west edge. None of these has
 been mended, and flat timing of the ECO revision (``make flat-timing-eco``) has
 not been run.
+
+
+ECO of the top on the base of this machine's runs
+--------------------------------------------------
+
+The repeater nets had no parasitics in the last sign-off run of the top's
+ECO. Each new net carried its repeater's name, which a Verilog module cannot
+hold for a wire and an instance at once, and that is the likely cause:
+``insert_repeater`` (eco/common.tcl) now names the new net ``NAME_in``.
+
+Two routes of the top's ECO were tried, each on a top of this session's
+flow. Neither reached a clean top:
+
+- Global route of the changed nets only, over the base's guides
+  (``global_route -start_incremental`` before the edits,
+  ``-end_incremental -allow_congestion`` after them, every wire taken out,
+  the detailed router along the kept guides), as the base flow's repair
+  after routing does. The router stood at 174,648 violations at 80% of its
+  first pass when the database was routed in a session of its own, and at
+  60,787 at 40% in the same session as the global route. Both runs were
+  stopped. The base flow's repair, with the same steps, ends clean, so the
+  difference lies in what the ECO changes (result pins moved onto M7 at the
+  north edge, 720 repeaters, the M7 blockages taken out); it is not settled.
+- The whole-level global route of ``eco/route.tcl`` with the strips'
+  reduced M3 and M5 on the west strip alone (the result buses rise in the
+  east strip). On the top of 74a4a46's flow (``make eco-top`` at 4 threads
+  into a scratch folder) it routed globally with no overflow and at GDS:
+
+  .. code-block:: text
+
+     ECO: u_slice0 results -382.2 ps, keys 29.8 ps, key hold 11.7 ps
+     ECO: u_slice1 results -156.8 ps, keys 9.7 ps, key hold 8.8 ps
+     ECO: u_slice2 results 101.8 ps, keys 27.3 ps, key hold 30.8 ps
+     ECO: u_slice3 results 191.4 ps, keys 25.5 ps, key hold 34.1 ps
+     ECO: all paths, worst setup -382.2 ps, worst hold -5.6 ps
+     changed 724 of 12119 standard cells
+
+  The worst path runs through the second span of ``res0_addr[6]``: its
+  repeater drives 39.0 fF with 152.1 ps of slew and 548.3 ps of delay at SS,
+  so the span did not follow its M7 guide. The detailed router also ended
+  with the short that the earlier ECO run had: ``net3296`` (from
+  ``place3297`` in the west strip to ``u_slice3``'s stage ``target_q[0]``) on
+  M6 at x 10.8 to 14.0 um, y 295.8 um, into ``u_slice1``'s edge and its VDD.
+  The new repeater nets had parasitics in the ECO's own extraction (720 of
+  720 in its SPEF).
+
+The top's ECO script therefore routes as it did on the 2f6aba6 base, with the
+new names of the repeater nets, and the ECO on this session's base top
+follows.
