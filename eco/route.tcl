@@ -18,11 +18,10 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
 # the top's ECO on the base rebuilt at 2f6aba6 overflowed by 4,987 (M3 2,530,
 # M2 1,424) and stopped with GRT-0116, since the result buses rise in the
 # east strip from the slices' east edges to their repeaters. With the west
-# strip alone it routed globally without overflow, but the routed ECO of the
-# top of 74a4a46's flow then missed on u_slice0's results by 382.2 ps (a span
-# from a repeater to its pin at 548 ps at SS) and kept one short on M6 at
-# u_slice1's west edge (runs/eco.rst). Without the strips the stage nets go
-# round the slices, which sign-off reads as slew (107 pins on the 2f6aba6
+# strip alone it routed globally without overflow, and the routed ECO of the
+# top of 74a4a46's flow kept one short on M6 at u_slice1's west edge, as the
+# run without strips does (runs/eco.rst). Without the strips the stage nets
+# go round the slices, which sign-off reads as slew (107 pins on the 2f6aba6
 # base).
 
 # The global router gives the slices no capacity on any layer, M7 included,
@@ -38,6 +37,11 @@ set slice_boxes [lmap inst [macro_instances] {
   if {[[$inst getMaster] getName] ne "eamt_slice"} continue
   $inst getBBox
 }]
+# The kept M7 tracks reach over the east channel to the die's edge, where
+# the east part of u_slice0's bus lies (x beyond the slices' east edge): on
+# this session's base those spans were left to the global router, which
+# took M3 in the east strip (259 um for one span, 548 ps at SS).
+set die_east [[$block getDieArea] xMax]
 set spans {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] + [$net getBTermCount] != 2} continue
@@ -62,7 +66,7 @@ foreach net [$block getNets] {
   lassign $load load_x load_y
   foreach box $slice_boxes {
     if {min($driver_y, $load_y) < [$box yMin]
-        && max($driver_y, $load_y) > [$box yMax] && $load_x > [$box xMin] && $load_x < [$box xMax]} {
+        && max($driver_y, $load_y) > [$box yMax] && $load_x > [$box xMin] && $load_x < $die_east} {
       lappend spans [list $net [$net getITerms] [$net getBTerms] $driver_x $driver_y $load_x $load_y]
       break
     }
