@@ -302,6 +302,86 @@ the die.
      -
      - 209.736 x 574.56
      - eco.rst
+   * - repair rounds, slew swaps that read their report, stronger drivers, 74a4a46 (sign-off: every check but the pending row and record)
+     - top
+     - GDS, sign-off run
+     - +28.3
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - flat timing of that top (FLAT FAIL: hold at FF on key0_addr[7])
+     - both
+     - sign-off results
+     - +28.3
+     - 0
+     - -5.8 (FF)
+     -
+     -
+     -
+     - ``make flat-timing``
+   * - key inputs repaired 28 ps early, d1a5457 (sign-off: 29 checks pass, record differs)
+     - top
+     - GDS, sign-off run
+     - +17.9
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - flat timing of that top (FLAT PASS)
+     - both
+     - sign-off results
+     - +17.9
+     - 0
+     - +4.0 (FF)
+     -
+     -
+     -
+     - ``make flat-timing``
+   * - slice ECO on this session's slice (SIGNOFF PASS)
+     - slice
+     - ECO sign-off run
+     - +34.3
+     - 0
+     - +2.1 (FF)
+     -
+     - 0
+     - 188.136 x 118.26
+     - eco.rst
+   * - top ECO, changed nets routed over the base's guides (stopped)
+     - top
+     - ECO detailed route
+     -
+     -
+     -
+     -
+     - 174,648 at 80% of the first pass
+     - 209.736 x 574.56
+     - eco.rst
+   * - top ECO, west strip only, on 74a4a46's top
+     - top
+     - ECO GDS
+     - -382.2
+     -
+     - -5.6
+     - 0
+     - 2 (one M6 short)
+     - 209.736 x 574.56
+     - eco.rst
+   * - top ECO without strips, on d1a5457's top
+     - top
+     - ECO GDS
+     - -376.1
+     -
+     - -6.5
+     -
+     - 2 (one M6 short)
+     - 209.736 x 574.56
+     - eco.rst
    * - testbench and mutants
      - both
      - RTL

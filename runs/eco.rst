@@ -282,5 +282,46 @@ flow. Neither reached a clean top:
   720 in its SPEF).
 
 The top's ECO script therefore routes as it did on the 2f6aba6 base, with the
-new names of the repeater nets, and the ECO on this session's base top
-follows.
+new names of the repeater nets. On this build's base top (d1a5457's flow,
+``make eco-top`` at 4 threads), read against the ECO budgets before the
+change and after it with the ECO's own extraction:
+
+.. code-block:: text
+
+   base: u_slice0 results 233.0 ps, keys 5.0 ps, key hold 31.3 ps
+   base: u_slice1 results 233.0 ps, keys 1.9 ps, key hold 30.8 ps
+   base: u_slice2 results 235.2 ps, keys -14.8 ps, key hold 30.5 ps
+   base: u_slice3 results 224.7 ps, keys -10.8 ps, key hold 32.1 ps
+   ECO: u_slice0 results -376.1 ps, keys -1.6 ps, key hold 41.8 ps
+   ECO: u_slice1 results -151.1 ps, keys 1.8 ps, key hold 37.5 ps
+   ECO: u_slice2 results 86.8 ps, keys 14.1 ps, key hold 33.9 ps
+   ECO: u_slice3 results 178.9 ps, keys 8.8 ps, key hold 37.9 ps
+   ECO: all paths, worst setup -376.1 ps, worst hold -6.5 ps
+
+The worst span again ran on M3: the east part of ``u_slice0``'s bus lies
+beyond the slices' east edge (x 199 to 208.7 um), where the rule that gives a
+span its own M7 guide did not reach, and the global router took M3 in the
+east strip (``eco_repeater_13_in``: 259 um of M3). The rule now reaches the
+die's east edge, over the kept M7 tracks of the east channel (9a69524). The
+ECO again, same base and threads:
+
+.. code-block:: text
+
+   ECO: u_slice0 results -166.7 ps, keys -1.8 ps, key hold 41.9 ps
+   ECO: u_slice1 results -142.8 ps, keys 1.6 ps, key hold 37.6 ps
+   ECO: u_slice2 results 86.3 ps, keys 13.9 ps, key hold 34.0 ps
+   ECO: u_slice3 results 179.6 ps, keys 8.6 ps, key hold 38.1 ps
+   ECO: all paths, worst setup -166.7 ps, worst hold -8.4 ps
+   ECO PASS build/eco/eamt_top/6_final.odb: 724 changed (722 added, 2 resized, 0 moved, 0 removed) of 12357 standard cells, 5.86% against at most 10%; flops and macros unchanged
+   ECO PASS build/eco/eamt_slice/6_final.odb: 0 changed (0 added, 0 resized, 0 moved, 0 removed) of 28974 standard cells, 0.00% against at most 2%; flops and macros unchanged
+
+The spans now run on M7 (``eco_repeater_143_in``: 258.2 um of M7), but a
+BUFx4 repeater drives each 258 um span with 45.7 fF at 338.4 ps at SS
+(``res0_addr[71]``), where the ECO's estimate at global route, with M7
+wires by the platform's per-unit values, had u_slice0's results at +3.1 ps.
+The repeaters are too weak or too far apart for the extracted M7: a repeater
+in every channel (129.6 um apart) or a stronger cell is the next change, not
+yet made. The detailed router kept the M6 short of ``net3296`` at
+``u_slice1``'s west edge, and the key inputs miss by 1.8 ps at u_slice0: the
+base's hold buffers on the keys (repaired 28 ps early, runs/top_backend.rst)
+cost the ECO's key setup.

@@ -436,3 +436,54 @@ The second and third rounds routed every net again and lost setup on the
 reset's path to ``u_slice3``'s stage (-65.7 ps) while they took the slews from
 14 to 6; the threshold swaps then won it back. The rounds' whole-level route is
 a weakness: each round moves wires that it did not need to move.
+
+The top of that flow (74a4a46) passed every check of its sign-off run
+(``signoff run signoff/eamt_top.toml``, -j 6) but two: ``electrical``, whose
+only item was the pending row that no longer had a miss under it (the row
+came out in f5a28ba), and ``record`` (setup +28.3 ps against the last row's
++52.6 ps, more than 20 ps apart). Flat timing on it failed at FF on hold:
+
+.. code-block:: text
+
+   key0_addr[7] -> u_slice0/u_key_stage/slot[7]: hold slack -5.8 ps at FF (flat)
+   data arrival 411.8 ps (input at the clock's mean arrival 343.5 ps, 68.3 ps to the flop)
+   capture clock 403.4 ps at the flop (203.0 ps at the slice's clock pin), hold 6.2 ps, uncertainty 8 ps
+
+The slice's FF view gives ``key_addr[7]`` a hold constraint of 131.4 ps
+(falling), where the flat path needs 157.9 ps from the slice's clock pin: the
+view is 26.5 ps short. The repair after routing took the key inputs 8 ps
+early; it now takes them 28 ps early (d1a5457). The cause in the view (the
+derates of its clock path, the slew at its clock pin) is not settled.
+
+The top rebuilt from the repair after routing on d1a5457's flow (8 threads):
+
+.. code-block:: text
+
+   repair round 1:        296 cells: setup 27.7 ps, hold 3.9 ps, 19 slew violations
+   repair round 2:        105 cells: setup 18.2 ps, hold 4.5 ps, 38 slew violations
+   repair round 3:        56 cells: setup 18.0 ps, hold 4.1 ps, 4 slew violations
+   threshold swaps:       2 cells: setup 18.0 ps, hold 4.1 ps, 4 slew violations
+   stronger drivers:      wire4594 BUFx2 -> BUFx6f, wire4608 BUFx2 -> BUFx3 (SLVT), 4 nets routed again:
+                          setup 17.9 ps, hold 4.1 ps, 0 slew violations
+
+Its sign-off run (-j 5) passed 29 checks and failed ``record`` alone (setup
++17.9 ps against the last row's +52.6 ps); a run with ``--record`` writes the
+new row. Setup +17.9 ps at SS, hold +4.1 ps at FF, IR drop 1.51%, power
+182.94 mW at TT, SLVT 7.3% (908 of 12,357 cells). ``make flat-timing`` on it
+and the slice's sign-off results:
+
+.. code-block:: text
+
+   SS  setup_wns_ps = 17.9   hold_wns_ps = 19.9  insertion_max_ps = 538.4  insertion_mean_ps = 484.2  skew_ps = 75.7
+   FF  setup_wns_ps = 306.7  hold_wns_ps = 4.0   insertion_max_ps = 394.6  insertion_mean_ps = 364.7  skew_ps = 52.8
+   FLAT PASS flat timing of build/signoff/eamt_top and build/signoff/eamt_slice: insertion at most 595 ps, skew at most 100 ps, no negative slack
+
+The key inputs' hold buffers cost setup at the ECO budgets: read against
+550 ps on the keys, this base top's keys stand at -14.8 ps (u_slice2) before
+the ECO's repair, against -25.9 ps on the 2f6aba6 base (runs/eco.rst).
+
+The top's flow does not repeat exactly at 8 threads on this machine: the
+clean-checkout run of ``make signoff`` at d1a5457 reached detailed routing
+with setup +88.4 ps, hold -4.0 ps and 32 slew violations, where this build
+had +78.7 ps, +2.0 ps and 30 from the same synthesized netlist and slice
+views; the placed databases differ.
