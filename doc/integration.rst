@@ -222,3 +222,12 @@ session of its own, the clock port without a driving cell), the gate netlist,
 SPEF at SS, FF and TT from the sign-off run, and the SDC of the ``func`` and
 ``shift`` modes, with a manifest of SHA-256 sums. The SRAMs have typical
 models only, so timing and power figures that rest on them are estimates.
+
+The hand-off of this checkout (runs/handoff_manifest.txt, 44 views) took the
+base revision from the ``make signoff`` run of a clean checkout of d1a5457,
+which signs off at both levels, and the ECO revision from a second build of
+that flow, whose slice signs off and whose top does not (runs/eco.rst). The
+ECO revision's top SDC reads the base revision's; the hand-off writes the
+constraints as read, with the base file in its place. ``make handoff-bad``
+shows the hand-off failing (HANDOFF FAIL, 21 views missing) when a revision's
+results are absent.

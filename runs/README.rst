@@ -382,6 +382,36 @@ the die.
      - 2 (one M6 short)
      - 209.736 x 574.56
      - eco.rst
+   * - ``make signoff`` from a clean checkout of d1a5457 (all 13 steps pass; SIGNOFF PASS at both levels, recorded)
+     - both
+     - GDS, sign-off runs, own checks
+     - +32.8 (top), +32.3 (slice)
+     - 0
+     - +5.1, +2.1 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - flat timing of that run (FLAT PASS)
+     - both
+     - sign-off results
+     - +19.6
+     - 0
+     - +4.0 (FF)
+     -
+     -
+     -
+     - ``make flat-timing``
+   * - slice with ``--release``, this build (SIGNOFF PASS)
+     - slice
+     - sign-off run
+     - +32.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 188.136 x 118.26
+     - slice_backend.rst
    * - testbench and mutants
      - both
      - RTL

@@ -487,3 +487,52 @@ clean-checkout run of ``make signoff`` at d1a5457 reached detailed routing
 with setup +88.4 ps, hold -4.0 ps and 32 slew violations, where this build
 had +78.7 ps, +2.0 ps and 30 from the same synthesized netlist and slice
 views; the placed databases differ.
+
+``make signoff`` from a clean checkout at d1a5457
+--------------------------------------------------
+
+A fresh clone of d1a5457 with an empty build folder, ``make signoff`` at 8
+threads (22:16 to 00:18 on this machine, beside other runs). Its sign-off
+runs wrote their figures with ``--record`` (the rows of runs/signoff.csv).
+Summary (build/signoff/summary.txt):
+
+.. code-block:: text
+
+   slice_route        PASS   (2,768 s)
+   top_route          PASS   (2,858 s)
+   power_sources      PASS
+   slice_signoff      PASS   SIGNOFF PASS eamt_slice: 27 passed
+   top_signoff        PASS   SIGNOFF PASS eamt_top: 28 passed
+   flat_timing        PASS
+   slvt_slice         PASS   477 of 28974 cells SLVT, 1.6%
+   slvt_top           PASS   935 of 12593 cells SLVT, 7.4%
+   outline_slice      PASS
+   outline_top        PASS
+   reset_xcheck       PASS
+   scan_flush_slice   PASS
+   scan_flush_top     PASS   18 chains, longest 1,691 flops
+   make signoff: all 13 steps passed
+
+In that clone ``lock`` was not applicable: the locked limits that it compares
+with lie outside the clone. ``lock`` passes in the project's own checkout and
+in CI's (``signoff run --only lock`` in ``make check``). The top's repair after
+routing in this run:
+
+.. code-block:: text
+
+   detailed route:        setup 88.4 ps, hold -4.0 ps, 32 slew violations
+   repair round 1:        565 cells: setup 7.8 ps, hold 3.8 ps, 33 slew violations
+   repair round 2:        122 cells: setup 32.8 ps, hold 5.1 ps, 25 slew violations
+   repair round 3:        46 cells: setup 32.6 ps, hold 5.1 ps, 5 slew violations
+   threshold swaps:       3 cells: setup 32.6 ps, hold 5.1 ps, 5 slew violations
+   stronger drivers:      3 drivers, 6 nets routed again: setup 32.6 ps, hold 5.1 ps, 0 slew violations
+
+Sign-off figures: slice setup +32.3 ps at SS, hold +2.1 ps at FF, IR drop
+0.53%, 43.48 mW; top setup +32.8 ps at SS, hold +5.1 ps at FF, IR drop 1.51%,
+183.00 mW (179.57 mW of it in the slices and SRAMs). Flat timing:
+
+.. code-block:: text
+
+   SS  setup_wns_ps = 19.6   hold_wns_ps = 19.9  insertion_max_ps = 546.4  insertion_mean_ps = 504.7  skew_ps = 66.1
+   FF  setup_wns_ps = 279.5  hold_wns_ps = 4.0   insertion_max_ps = 406.6  insertion_mean_ps = 383.2  skew_ps = 49.2
+   FLAT PASS flat timing of build/signoff/eamt_top and build/signoff/eamt_slice: insertion at most 595 ps, skew at most 100 ps, no negative slack

@@ -33,6 +33,17 @@ proc mode_sdc {mode {for_view 1}} {
   set channel [open $::env(HANDOFF_SDC)]
   set constraints [read $channel]
   close $channel
+  # An SDC that reads another beside it (the ECO revision's reads the base
+  # revision's) has that file put in its place, since the copy written below
+  # lies in another folder.
+  set folder [file dirname $::env(HANDOFF_SDC)]
+  while {[regexp {source \[file join \[file dirname \[info script\]\] ([^\]\s]+)\]} $constraints line name]} {
+    set channel [open [file join $folder $name]]
+    set included [read $channel]
+    close $channel
+    set at [string first $line $constraints]
+    set constraints [string replace $constraints $at [expr {$at + [string length $line] - 1}] $included]
+  }
   if {!$for_view} {
     set count 1
   } else {
