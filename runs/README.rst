@@ -412,6 +412,16 @@ the die.
      - 0
      - 188.136 x 118.26
      - slice_backend.rst
+   * - top ECO with the east spans on M7, on the second build's top (sign-off FAIL, 26 passed)
+     - top
+     - ECO GDS, sign-off run
+     - -180.3
+     -
+     - -8.4 (FF)
+     -
+     - 1 short
+     - 209.736 x 574.56
+     - eco.rst
    * - testbench and mutants
      - both
      - RTL
@@ -425,5 +435,6 @@ the die.
 
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
 slice and top, from the flow's picture scripts, scaled down;
-``eamt_slice_routed.png`` and ``eamt_top_routed.png`` are the routed slice and top
-of the sign-off rows, from ``save_image``.
+``eamt_slice_routed.png`` and ``eamt_top_routed.png`` are the routed slice and top,
+from ``save_image``; the top's is that of the second build of d1a5457's flow,
+the ECO's base, scaled to 360 pixels wide.

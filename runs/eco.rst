@@ -325,3 +325,40 @@ yet made. The detailed router kept the M6 short of ``net3296`` at
 ``u_slice1``'s west edge, and the key inputs miss by 1.8 ps at u_slice0: the
 base's hold buffers on the keys (repaired 28 ps early, runs/top_backend.rst)
 cost the ECO's key setup.
+
+Its sign-off run (``make eco-signoff`` split: ``signoff run
+signoff/eamt_slice_eco.toml`` then ``signoff run signoff/eamt_top_eco.toml``,
+each with ``-D base=build/flow -D eco=build/eco -D signoff=build/signoff``):
+the slice's ECO revision ends SIGNOFF PASS (30 checks; setup +32.3 ps at SS,
+hold +2.1 ps at FF); the top's ends SIGNOFF FAIL, 26 checks passed, among
+them ``parasitics`` (the renamed repeater nets are annotated), ``frozen``,
+``levels``, ``drc`` on the merged GDS (2,694 s), ``ir`` and ``gatesim``:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 186 pins over; worst eco_repeater_89/A 0.6268 ns (at most 0.32), eco_repeater_147/A 0.6231 ns
+   FAIL  slack        output_setup/func/SS: -0.18033 ns, u_slice0/res_addr[71] to res0_addr[71]; 162 of 632 endpoints miss
+                      hold/func/FF: -0.00837 ns, u_bridge_core/stage_index[2]$_DFF_P_/QN to u_staging/u_staging_high/u_sram/addr_in[2]; 12 of 6469 endpoints miss
+   FAIL  lvs          shorts: 1 shorts: VDD to net3296
+   FAIL  routing      rules/Short/M6: VDD and net3296 at 12.938 295.824 um, inst:u_slice1 and net3296 at 12.398 295.824 um
+   ERROR record       runs/signoff.csv has no row for eamt_top-eco: run once with --record, and commit it
+
+The slews are the inputs of the span repeaters (the 258 um M7 spans); the
+hold misses lie inside the top's own logic, at the staging SRAM's address,
+where the ECO's whole-level route moved wires that the ECO did not change.
+Flat timing of the ECO revision (``make flat-timing-eco``) was not run.
+
+``make flat-timing-eco`` on those two sign-off runs' results then ran:
+
+.. code-block:: text
+
+   SS  setup_wns_ps = -175.4  hold_wns_ps = 19.9  insertion_max_ps = 473.8  insertion_mean_ps = 433.8  skew_ps = 56.3
+   FF  setup_wns_ps = 7.8     hold_wns_ps = -8.4  insertion_max_ps = 343.8  insertion_mean_ps = 323.6  skew_ps = 40.2
+   FLAT FAIL flat timing of build/signoff/eamt_top-eco and build/signoff/eamt_slice-eco
+
+Insertion fell by 64.6 ps at SS from its base (538.4 ps): the clock cells are
+frozen, but the ECO's whole-level route, without the strips' settings, routed
+the clock legs again. This supports the reading that the strips' settings
+pushed the base's clock legs off M5 in the west strip (runs/top_backend.rst),
+and it breaks the issue's demand that the ECO leave insertion and skew as
+the base has them.
