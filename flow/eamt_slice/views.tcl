@@ -18,14 +18,18 @@ read_db $::env(SLICE_DB)
 read_spef $::env(SLICE_SPEF)
 
 # The slice's own constraints with the clock tree built and the test controls
-# left free, so the view has the scan arcs too. The clock port loses its
-# driving cell, because write_timing_model would count that cell into every
-# arc of the view.
+# left free, so the view has the scan arcs too. The inputs lose their driving
+# cell, because write_timing_model counts that cell into every arc of the
+# view: on the clock port it would delay every arc, and on the data inputs
+# it took 4.6 ps off key_addr[7]'s hold constraint at FF (131.4 against 136.0 ps
+# without it), which the top then counts a second time behind its own
+# driver. The view holds no derate either: written with every derate at 1.0
+# the FF view's constraints equal the derated ones, so the slice's 5% OCV is
+# not in them, and the top closes its key inputs with a margin for that.
 set channel [open $::env(SLICE_SDC)]
 set constraints [read $channel]
 close $channel
-set count [regsub -all {set_driving_cell ([^\n]*)\[all_inputs\]} $constraints \
-  {set_driving_cell \1[all_inputs -no_clocks]} constraints]
+set count [regsub -all {\nset_driving_cell [^\n]*\[all_inputs\][^\n]*} $constraints {} constraints]
 if {$count != 1} {
   error "expected one set_driving_cell on all inputs in $::env(SLICE_SDC), found $count"
 }
