@@ -26,9 +26,10 @@ foreach library $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
-# The level's constraints with the tree built. For a timing view the clock
-# port loses its driving cell, because write_timing_model would count that
-# cell into every arc of the view; the delivered SDC keeps it.
+# The level's constraints with the tree built. For a timing view the inputs
+# lose their driving cell, because write_timing_model would count that cell
+# into every arc of the view (flow/eamt_slice/views.tcl); the delivered SDC
+# keeps it.
 proc mode_sdc {mode {for_view 1}} {
   set channel [open $::env(HANDOFF_SDC)]
   set constraints [read $channel]
@@ -47,8 +48,7 @@ proc mode_sdc {mode {for_view 1}} {
   if {!$for_view} {
     set count 1
   } else {
-    set count [regsub -all {set_driving_cell ([^\n]*)\[all_inputs\]} $constraints \
-      {set_driving_cell \1[all_inputs -no_clocks]} constraints]
+    set count [regsub -all {\nset_driving_cell [^\n]*\[all_inputs\][^\n]*} $constraints {} constraints]
   }
   if {$count != 1} {
     error "handoff_views: expected one set_driving_cell on all inputs in $::env(HANDOFF_SDC), found $count"

@@ -5,7 +5,7 @@ POWER_SOURCES ?= signoff/eamt_slice.sources.toml
 
 # every level to GDS, both sign-off runs and the own checks; takes hours
 signoff:
-	FLOW_BUILD=$(FLOW_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh
 
 # GDS, netlist, parasitics and constraints of both levels, the slice's LEF and Liberty
 handoff:

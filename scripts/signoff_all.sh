@@ -1,30 +1,34 @@
 #!/usr/bin/env bash
-# every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks on the results, with a line for each step
+# both revisions of every level from their sources to GDS, the sign-off
+# command on each, and the project's own checks on the results, with a line
+# for each step
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${FLOW_BUILD:-build/flow}
+eco=${ECO_BUILD:-build/eco}
 results=build/signoff
 log=$results/steps
 # the own checks read what the sign-off runs leave, so nothing of an earlier run may stay
-rm -rf "$log" $results/eamt_slice $results/eamt_top $results/summary.txt
+rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
 mkdir -p "$log"
-summary=()
-failed=()
+order=()
 
-# a step runs only when the steps it needs have passed; OPEN is a pass of the
-# sign-off command whose misses all stand in signoff/pending
+# A step runs only when the steps it needs have passed, and waits for them
+# first: some steps run side by side (`later`). OPEN is a pass of the
+# sign-off command whose misses all stand in signoff/pending.
 step() {
   local name=$1 needs=$2
   shift 2
   local started=$SECONDS missing="" verdict
   for need in $needs; do
-    if [[ " ${failed[*]} " == *" $need "* ]]; then
+    while [ ! -f "$log/$need.verdict" ]; do
+      sleep 10
+    done
+    if [[ $(cat "$log/$need.verdict") != PASS* ]]; then
       missing+=" $need"
     fi
   done
-  echo "== $name"
   if [ -n "$missing" ]; then
     verdict="FAIL (not run, it needs$missing)"
   elif "$@" > "$log/$name.log" 2>&1; then
@@ -35,14 +39,25 @@ step() {
   else
     verdict="FAIL (see $log/$name.log)"
   fi
-  echo "   $verdict, $((SECONDS - started)) s"
-  summary+=("$(printf '%-18s %s' "$name" "$verdict")")
-  if [[ $verdict == FAIL* ]]; then
-    failed+=("$name")
-    if [ -f "$log/$name.log" ]; then
+  {
+    echo "== $name"
+    echo "   $verdict, $((SECONDS - started)) s"
+    if [[ $verdict == FAIL* ]] && [ -f "$log/$name.log" ]; then
       tail -n 20 "$log/$name.log" | sed 's/^/   | /'
     fi
-  fi
+  } > "$log/$name.lines"
+  cat "$log/$name.lines"
+  echo "$verdict" > "$log/$name.verdict"
+}
+
+now() {
+  order+=("$1")
+  step "$@"
+}
+
+later() {
+  order+=("$1")
+  step "$@" &
 }
 
 outline() {
@@ -58,27 +73,54 @@ sources() {
     openroad -no_init -no_splash -exit scripts/power_sources.tcl
 }
 
-step slice_route "" make slice-route
-step top_route "slice_route" make top-route
-step power_sources "slice_route top_route" sources
+eco_vars=(-D base=$flow -D eco=$eco -D signoff=$results)
+
+# base revision
+now slice_route "" make slice-route
+now top_route "slice_route" make top-route
+now power_sources "slice_route top_route" sources
 # each sign-off run writes its figures to runs/signoff.csv (--record), which
 # its record check compares with the level's last row; the rows are then
 # committed from this checkout
-step slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
-step top_signoff "top_route" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
-step flat_timing "" bash scripts/flat_timing.sh
-step slvt_slice "" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
-step slvt_top "" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
-step outline_slice "" outline $results/eamt_slice/layout/final.odb
-step outline_top "" outline $results/eamt_top/layout/final.odb
-step reset_xcheck "" make reset-xcheck
-step scan_flush_slice "" make scan-flush-slice
-step scan_flush_top "" make scan-flush-top
+later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
+later top_signoff "top_route" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+
+# ECO revision: each level's script on a copy of its routed database, with
+# the base's extracted parasitics, so it waits for the base's sign-off run
+later eco_slice "slice_signoff" make eco-slice
+later eco_slice_signoff "eco_slice" signoff run signoff/eamt_slice_eco.toml "${eco_vars[@]}" --record --out $results/eamt_slice-eco
+later eco_top "top_signoff eco_slice" make eco-top
+later eco_top_signoff "eco_top eco_slice_signoff" signoff run signoff/eamt_top_eco.toml "${eco_vars[@]}" --record --out $results/eamt_top-eco
+
+# the own checks of the base revision
+now flat_timing "slice_signoff top_signoff" bash scripts/flat_timing.sh
+now slvt_slice "slice_signoff" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
+now slvt_top "top_signoff" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
+now outline_slice "slice_signoff" outline $results/eamt_slice/layout/final.odb
+now outline_top "top_signoff" outline $results/eamt_top/layout/final.odb
+now reset_xcheck "" make reset-xcheck
+now scan_flush_slice "slice_route" make scan-flush-slice
+now scan_flush_top "top_route" make scan-flush-top
+
+# and of the ECO revision
+now eco_count "eco_slice eco_top" make eco-count
+now flat_timing_eco "eco_slice_signoff eco_top_signoff" make flat-timing-eco
+
+# hand-off views of both revisions, as their sign-off runs judged them
+now handoff "slice_signoff top_signoff eco_slice_signoff eco_top_signoff" make handoff
+wait
 
 echo
-printf '%s\n' "${summary[@]}" | tee $results/summary.txt
+failed=()
+for name in "${order[@]}"; do
+  verdict=$(cat "$log/$name.verdict" 2>/dev/null || echo "FAIL (no verdict)")
+  printf '%-18s %s\n' "$name" "$verdict" | tee -a $results/summary.txt
+  if [[ $verdict == FAIL* ]]; then
+    failed+=("$name")
+  fi
+done
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: ${#failed[@]} of ${#summary[@]} steps failed: ${failed[*]}" | tee -a $results/summary.txt
+  echo "make signoff: ${#failed[@]} of ${#order[@]} steps failed: ${failed[*]}" | tee -a $results/summary.txt
   exit 1
 fi
-echo "make signoff: all ${#summary[@]} steps passed" | tee -a $results/summary.txt
+echo "make signoff: all ${#order[@]} steps passed" | tee -a $results/summary.txt
