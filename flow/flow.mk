@@ -2,6 +2,8 @@ FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+# the project's own OpenROAD scripts read it too, also with an empty environment
+export FLOW_HOME
 
 include $(FLOW_MK_DIR)/cells.mk
 
