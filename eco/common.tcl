@@ -236,13 +236,12 @@ proc estimate_for_repair {} {
   est::set_parasitics_src placement
 }
 
-# Nets on a changed cell or a moved pin are counted for the record, and every
-# signal wire and guide is taken out. The global router, once it has loaded
-# the guides for the resizer, counts the old routes as demand beside the new
-# ones, which overflowed M3 by 9,491 on the top even with every wire taken
-# out, and the detailed router rips up every net in its first pass anyway.
-# Both routers therefore run on the whole level in a session of their own
-# (eco/route.tcl), as in the base revision's flow.
+# The nets on a changed cell or a moved pin lose their wires and guides and
+# are counted for the record. eco/route.tcl then either holds every other
+# net's route (its held mode) or takes the rest out too and routes the
+# whole level (its default); the whole-level routes rerouted the clock nets
+# as well, which took the SS insertion from 538.4 to 473.8 ps on the second
+# build of d1a5457's flow (runs/eco.rst).
 proc take_out_wires {changes ports} {
   set block [ord::get_db_block]
   set nets {}
@@ -250,21 +249,88 @@ proc take_out_wires {changes ports} {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
+        dict set nets [$net getName] $net
       }
     }
   }
   foreach port $ports {
-    dict set nets [[[$block findBTerm $port] getNet] getName] 1
+    set net [[$block findBTerm $port] getNet]
+    dict set nets [$net getName] $net
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   grt::clear_route_guides
-  utl::info FLW 982 "[dict size $nets] nets on changed cells or moved pins, every signal wire taken out"
+  utl::info FLW 982 "[dict size $nets] nets on changed cells or moved pins lose their wires, every other net keeps its route"
   return [dict size $nets]
+}
+
+# Every routed signal net, the clock nets among them, is made special for
+# the routers, with its wires copied as special shapes: neither router then
+# moves it, and the detailed router keeps new wires apart from its shapes.
+# release_held_nets takes the copies off again; the nets' own wires, which
+# the routers do not write for special nets, stay as they were.
+proc hold_routed_nets {} {
+  set block [ord::get_db_block]
+  set held {}
+  set shapes 0
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set walker [odb::new_dbWirePathItr]
+    $walker begin [$net getWire]
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via ne "NULL"} {
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            # a via of the block's own (the detailed router makes them) is
+            # copied as its boxes, so that no special shape refers to it
+            foreach box [[$shape getVia] getBoxes] {
+              odb::dbSBox_create $swire [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+            }
+          }
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    odb::delete_dbWirePathItr $walker
+    # the base's guides stay in the database, and the detailed router stops
+    # on a special net's guides (DRT-0218)
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  utl::info FLW 988 "[llength $held] routed nets held with $shapes shapes"
+  return $held
+}
+
+proc release_held_nets {held} {
+  set lost 0
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] eq "NULL"} {
+      incr lost
+    }
+  }
+  if {$lost} {
+    error "$lost held nets lost their wires in the routers"
+  }
+  utl::info FLW 989 "[llength $held] held nets released with their wires"
 }
 
 # The detailed router can stop on a pin without an access point (DRT-1231)

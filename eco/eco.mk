@@ -22,7 +22,9 @@ eco_slack = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=
 # both routers on the whole level after the edits, fill, database, netlist and parasitics
 eco_route = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) \
 	ECO_RESULTS=$(abspath $(strip $(1))) ECO_TOP_LAYER=$(strip $(2)) ECO_LAYER_ADJUSTMENTS='$(strip $(3))' $(strip $(4)) \
-	openroad -no_init -exit $(ECO_MK_DIR)/route.tcl > $(strip $(1))/logs/route.log 2>&1 || { tail -20 $(strip $(1))/logs/route.log; exit 1; }
+	openroad -no_init -exit $(ECO_MK_DIR)/route.tcl > $(strip $(1))/logs/route.log 2>&1 || { tail -20 $(strip $(1))/logs/route.log; exit 1; }; \
+	if [ -f $(strip $(1))/eco_routed.odb ]; then FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) $(strip $(4)) \
+	openroad -no_init -exit $(ECO_MK_DIR)/finish.tcl > $(strip $(1))/logs/finish.log 2>&1 || { tail -20 $(strip $(1))/logs/finish.log; exit 1; }; fi
 
 # the stock GDS step on an ECO folder, with the level's layout settings
 eco_gds = $(call orfs,$(1),DESIGN_CONFIG=$(abspath $(FLOW_MK_DIR)/$(1)/$(2)) RESULTS_DIR=$(abspath $(3)) \
@@ -35,7 +37,7 @@ eco: eco-slice eco-top
 # slice: repair to the ECO budgets on the routed slice, route, fill, GDS, then
 # its LEF and Liberty at each corner in a session of its own
 $(ECO_SLICE)/6_final.odb: $(ECO_BASE)/eamt_slice/6_final.odb constraints/eamt_slice.sdc \
-		$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl eamt_slice/eco.tcl)
+		$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl finish.tcl eamt_slice/eco.tcl)
 	@mkdir -p $(@D)/logs $(@D)/reports
 	rm -f $(@D)/eco_placed.odb $@
 	$(call eco_slack,$(@D)/reports/slack_base.txt,eamt_slice,$<,$(ECO_BASE_SIGNOFF)/eamt_slice/parasitics/%CORNER%.spef,\
@@ -65,7 +67,7 @@ eco-slice: $(ECO_SLICE)/final_views/eamt_slice.lef
 # repair to the ECO budgets with the ECO slice's views, route, fill, GDS
 ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt_slice.lef \
 	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl \
-	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl eamt_top/eco.tcl)
+	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl finish.tcl eamt_top/eco.tcl)
 eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)
 eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_SDC=constraints/eamt_top_eco.sdc \

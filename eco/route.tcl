@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 set results $::env(ECO_RESULTS)
+file delete -force $results/eco_routed.odb
 set_thread_count $::env(NUM_CORES)
 read_corner_libraries {SS FF} $::env(ECO_LIBRARIES)
 read_db $results/eco_placed.odb
@@ -13,16 +14,36 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The base revision's strips beside the slices (flow/eamt_top/strips.tcl)
-# are not applied here. With both strips, this whole-level global route of
-# the top's ECO on the base rebuilt at 2f6aba6 overflowed by 4,987 (M3 2,530,
-# M2 1,424) and stopped with GRT-0116, since the result buses rise in the
-# east strip from the slices' east edges to their repeaters. With the west
-# strip alone it routed globally without overflow, and the routed ECO of the
-# top of 74a4a46's flow kept one short on M6 at u_slice1's west edge, as the
-# run without strips does (runs/eco.rst). Without the strips the stage nets
-# go round the slices, which sign-off reads as slew (107 pins on the 2f6aba6
-# base).
+# Two ways to route. The default routes the whole level again, as the base
+# revision's flow does, with every signal wire taken out; the clock nets'
+# wires move with it, and on the second build of d1a5457's flow that took the
+# SS insertion from 538.4 to 473.8 ps and left the staging SRAM's address
+# 8.4 ps short of hold at FF, and the stage nets, routed without the base's
+# strips (flow/eamt_top/strips.tcl), kept an M6 short at u_slice1's west edge
+# (runs/eco.rst). ECO_ROUTE_MODE=held routes only the nets that the edits
+# touched and holds every other net as special shapes that both routers
+# leave alone (hold_routed_nets), the clock nets among them. On the same
+# base it routed to 66 violations in three iterations, but the detailed
+# router then stopped with signal 6 (malloc_consolidate) at its end, twice,
+# before writing anything; it stays here for the next attempt.
+set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "level"}]
+set held {}
+if {$mode eq "held"} {
+  set held [hold_routed_nets]
+} elseif {$mode eq "level"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+  utl::info FLW 993 "whole-level route: wires of $cleared nets taken out"
+} else {
+  error "ECO_ROUTE_MODE is held or level, not $mode"
+}
 
 # The global router gives the slices no capacity on any layer, M7 included,
 # although their abstract blocks only M1 to M6, so it sent the result buses up
@@ -44,7 +65,7 @@ set slice_boxes [lmap inst [macro_instances] {
 set die_east [[$block getDieArea] xMax]
 set spans {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] + [$net getBTermCount] != 2} continue
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] + [$net getBTermCount] != 2} continue
   set driver ""
   set load ""
   foreach iterm [$net getITerms] {
@@ -80,6 +101,45 @@ foreach span $spans {
 }
 utl::info FLW 987 "[llength $spans] nets across the slices routed on $top_layer by guides of their own"
 
+# On the ECO of the second build of d1a5457's flow, the detailed router laid
+# the spans of one bus on neighbouring M7 tracks, 64 nm apart, for their
+# whole 259 um: sign-off's extraction gave res0_addr[71]'s span 63 of its
+# 69 fF as coupling to the two spans beside it, and that span 338 ps at SS.
+# Every other top-layer track over the result buses' columns is therefore
+# blocked while the nets are routed, so a free track stands between two
+# spans; the pins of a bus lie about 0.19 um apart, so the wider pitch fits
+# under each bus. The blockages end 3 um short of the north edge, where the
+# pins lie, and are taken out again after routing. A non-default rule of
+# three times the spacing on the spans did the same, but the detailed router
+# took 36 minutes an iteration with it and was stopped at 715 violations.
+set gap_blockages {}
+if {[llength $spans]} {
+  set layer [[ord::get_db_tech] findLayer $top_layer]
+  set half_width [expr {[$layer getWidth] / 2}]
+  # the result buses' spans only: a whole-level route also gives guides of
+  # their own to the other two-pin nets that cross a slice
+  set result_spans [lmap span $spans {
+    set name [[lindex $span 0] getName]
+    if {![regexp {^(eco_repeater_\d+_in|res\d_.*)$} $name]} continue
+    set span
+  }]
+  set x_low [expr {[tcl::mathfunc::min {*}[lmap span $result_spans {lindex $span 5}]] - [dbu 1.0]}]
+  set y_low [expr {[tcl::mathfunc::min {*}[lmap span $result_spans {expr {min([lindex $span 4], [lindex $span 6])}}]] - [dbu 1.0]}]
+  set y_high [expr {[[$block getDieArea] yMax] - [dbu 3.0]}]
+  set grid [$block findTrackGrid $layer]
+  set index 0
+  foreach x [$grid getGridX] {
+    incr index
+    if {$index % 2 || $x < $x_low || $x + $half_width > $die_east} continue
+    lappend gap_blockages [odb::dbObstruction_create $block $layer \
+      [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high]
+  }
+  utl::info FLW 990 "[llength $gap_blockages] $top_layer tracks blocked between the spans, x from\
+    [format %.3f [expr {$x_low / double([$block getDbUnitsPerMicron])}]] um, y from\
+    [format %.3f [expr {$y_low / double([$block getDbUnitsPerMicron])}]] to\
+    [format %.3f [expr {$y_high / double([$block getDbUnitsPerMicron])}]] um"
+}
+
 global_route -congestion_iterations 30 -congestion_report_file $results/reports/eco_congestion.rpt -verbose
 
 set tech [ord::get_db_tech]
@@ -102,6 +162,7 @@ foreach span $spans {
 }
 
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
+  # written with the nets still held and the track blockages in place
   write_db $results/eco_global_route.odb
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -113,12 +174,35 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
   exit
 }
 
-route_details [list -droute_end_iter 64 -output_drc $results/reports/eco_route_drc.rpt -verbose 1]
-set channel [open $results/eco_fill.txt]
-fill_and_connect [read $channel]
-close $channel
+set report $results/reports/eco_route_drc.rpt
+if {$mode eq "held"} {
+  # The detailed router's fourth iteration, the first on guide tiles, ran on
+  # one thread for over 15 minutes after three iterations had left 66
+  # violations, twice; in this mode the router runs three iterations a round,
+  # and rounds follow until no violation is left or the rounds run out.
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    route_details [list -droute_end_iter 2 -output_drc $report -verbose 1]
+    set channel [open $report]
+    set left [regexp -all {violation type:} [read $channel]]
+    close $channel
+    utl::info FLW 991 "detailed route, round $round: $left violations"
+    if {!$left} break
+  }
+} else {
+  route_details [list -droute_end_iter 64 -output_drc $report -verbose 1]
+}
 
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-extract_parasitics_to $results/6_final.spef
+# The routed database is written with the held nets (if any) and the track
+# blockages as they are, and eco/finish.tcl releases the nets, takes the
+# blockages out, fills and writes the results in a session of its own.
+set channel [open $results/eco_gap_blockages.txt w]
+foreach blockage $gap_blockages {
+  set box [$blockage getBBox]
+  puts $channel [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+close $channel
+set channel [open $results/eco_held_nets.txt w]
+puts $channel [join [lmap net $held {$net getName}] \n]
+close $channel
+write_db $results/eco_routed.odb

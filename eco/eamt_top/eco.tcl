@@ -59,7 +59,10 @@ foreach lower [lrange $slices 0 2] upper [lrange $slices 1 3] {
   lappend channels [expr {([microns [[$lower getBBox] yMax]] + [microns [[$upper getBBox] yMin]]) / 2}]
 }
 lappend channels [expr {([microns [[[lindex $slices 3] getBBox] yMax]] + $die_y2) / 2}]
-set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# BUFx4 repeaters drove their 259 um spans in 338 ps at SS on the ECO of the
+# second build of d1a5457's flow; most of that was coupling (eco/route.tcl),
+# and the repeaters start one size up.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set repeaters 0
 foreach index {0 1 2} {
   set stops [list [lindex $channels $index]]
