@@ -82,8 +82,10 @@ now power_sources "slice_route top_route" sources
 # each sign-off run writes its figures to runs/signoff.csv (--record), which
 # its record check compares with the level's last row; the rows are then
 # committed from this checkout
+# The top's run reads the slice's (its levels check), so it waits for it: run
+# side by side, the top's found no judged slice and failed.
 later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
-later top_signoff "top_route" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
 
 # ECO revision: each level's script on a copy of its routed database, with
 # the base's extracted parasitics, so it waits for the base's sign-off run
