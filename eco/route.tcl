@@ -190,7 +190,22 @@ if {$mode eq "held"} {
     if {!$left} break
   }
 } else {
-  route_details [list -droute_end_iter 64 -output_drc $report -verbose 1]
+  # With the track blockages in place the router's fifth iteration, the
+  # first on guide tiles, ran on one thread at 21 GB for over 15 minutes
+  # after four iterations had left 75 violations (without blockages, on the
+  # ECO before, it took no time). The first pass therefore stops after four
+  # iterations, the blockages are taken out, and a second pass mends the
+  # rest from the first pass's wires.
+  route_details [list -droute_end_iter 3 -output_drc $report -verbose 1]
+  foreach blockage $gap_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  utl::info FLW 994 "[llength $gap_blockages] track blockages taken out after the first pass"
+  set gap_blockages {}
+  # On the second build of d1a5457's flow this pass stood at 130 violations
+  # from its third to its eighth iteration, about a minute each, nearly all
+  # shorts on M6 and M7; it stops after 16, and sign-off judges what is left.
+  route_details [list -droute_end_iter 15 -output_drc $report -verbose 1]
 }
 
 # The routed database is written with the held nets (if any) and the track

@@ -1,11 +1,15 @@
 FLOW_BUILD ?= build/flow
 POWER_SOURCES ?= signoff/eamt_slice.sources.toml
 
-.PHONY: signoff handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad
+.PHONY: signoff signoff-eco handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad
 
 # every level to GDS, both sign-off runs and the own checks; takes hours
 signoff:
 	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh
+
+# the ECO revision's steps again, on the base results of the last make signoff
+signoff-eco:
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh eco
 
 # GDS, netlist, parasitics and constraints of both levels, the slice's LEF and Liberty
 handoff:

@@ -9,10 +9,35 @@ flow=${FLOW_BUILD:-build/flow}
 eco=${ECO_BUILD:-build/eco}
 results=build/signoff
 log=$results/steps
+# `make signoff` runs every step (part "all"); `make signoff-eco` (part
+# "eco") runs the ECO revision's steps again on the base revision's results
+# of the last `make signoff`, whose step verdicts it reads.
+part=${1:-all}
+eco_steps="eco_slice eco_slice_signoff eco_top eco_top_signoff eco_count flat_timing_eco handoff"
 # the own checks read what the sign-off runs leave, so nothing of an earlier run may stay
-rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
+if [ "$part" = all ]; then
+  rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
+  summary=$results/summary.txt
+elif [ "$part" = eco ]; then
+  for name in $eco_steps; do
+    rm -f "$log/$name".*
+  done
+  rm -rf $results/eamt_slice-eco $results/eamt_top-eco $results/summary_eco.txt
+  summary=$results/summary_eco.txt
+else
+  echo "usage: signoff_all.sh [all|eco]"
+  exit 2
+fi
 mkdir -p "$log"
 order=()
+if [ "$part" = eco ]; then
+  for name in slice_signoff top_signoff; do
+    if [ ! -f "$log/$name.verdict" ]; then
+      echo "make signoff-eco: no verdict of $name from a make signoff in $log"
+      exit 1
+    fi
+  done
+fi
 
 # A step runs only when the steps it needs have passed, and waits for them
 # first: some steps run side by side (`later`). OPEN is a pass of the
@@ -76,16 +101,18 @@ sources() {
 eco_vars=(-D base=$flow -D eco=$eco -D signoff=$results)
 
 # base revision
-now slice_route "" make slice-route
-now top_route "slice_route" make top-route
-now power_sources "slice_route top_route" sources
-# each sign-off run writes its figures to runs/signoff.csv (--record), which
+# Each sign-off run writes its figures to runs/signoff.csv (--record), which
 # its record check compares with the level's last row; the rows are then
-# committed from this checkout
-# The top's run reads the slice's (its levels check), so it waits for it: run
-# side by side, the top's found no judged slice and failed.
-later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
-later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+# committed from this checkout. The top's run reads the slice's (its levels
+# check), so it waits for it: run side by side, the top's found no judged
+# slice and failed.
+if [ "$part" = all ]; then
+  now slice_route "" make slice-route
+  now top_route "slice_route" make top-route
+  now power_sources "slice_route top_route" sources
+  later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
+  later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+fi
 
 # ECO revision: each level's script on a copy of its routed database, with
 # the base's extracted parasitics, so it waits for the base's sign-off run
@@ -95,14 +122,16 @@ later eco_top "top_signoff eco_slice" make eco-top
 later eco_top_signoff "eco_top eco_slice_signoff" signoff run signoff/eamt_top_eco.toml "${eco_vars[@]}" --record --out $results/eamt_top-eco
 
 # the own checks of the base revision
-now flat_timing "slice_signoff top_signoff" bash scripts/flat_timing.sh
-now slvt_slice "slice_signoff" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
-now slvt_top "top_signoff" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
-now outline_slice "slice_signoff" outline $results/eamt_slice/layout/final.odb
-now outline_top "top_signoff" outline $results/eamt_top/layout/final.odb
-now reset_xcheck "" make reset-xcheck
-now scan_flush_slice "slice_route" make scan-flush-slice
-now scan_flush_top "top_route" make scan-flush-top
+if [ "$part" = all ]; then
+  now flat_timing "slice_signoff top_signoff" bash scripts/flat_timing.sh
+  now slvt_slice "slice_signoff" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
+  now slvt_top "top_signoff" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
+  now outline_slice "slice_signoff" outline $results/eamt_slice/layout/final.odb
+  now outline_top "top_signoff" outline $results/eamt_top/layout/final.odb
+  now reset_xcheck "" make reset-xcheck
+  now scan_flush_slice "slice_route" make scan-flush-slice
+  now scan_flush_top "top_route" make scan-flush-top
+fi
 
 # and of the ECO revision
 now eco_count "eco_slice eco_top" make eco-count
@@ -116,13 +145,13 @@ echo
 failed=()
 for name in "${order[@]}"; do
   verdict=$(cat "$log/$name.verdict" 2>/dev/null || echo "FAIL (no verdict)")
-  printf '%-18s %s\n' "$name" "$verdict" | tee -a $results/summary.txt
+  printf '%-18s %s\n' "$name" "$verdict" | tee -a $summary
   if [[ $verdict == FAIL* ]]; then
     failed+=("$name")
   fi
 done
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "make signoff: ${#failed[@]} of ${#order[@]} steps failed: ${failed[*]}" | tee -a $results/summary.txt
+  echo "make signoff ($part): ${#failed[@]} of ${#order[@]} steps failed: ${failed[*]}" | tee -a $summary
   exit 1
 fi
-echo "make signoff: all ${#order[@]} steps passed" | tee -a $results/summary.txt
+echo "make signoff ($part): all ${#order[@]} steps passed" | tee -a $summary
