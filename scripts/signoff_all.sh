@@ -46,11 +46,19 @@ step() {
   local name=$1 needs=$2
   shift 2
   local started=$SECONDS missing="" verdict
+  # a need written ~NAME waits for NAME to end, whatever its verdict: the
+  # own checks and the hand-off read a sign-off run's results even when the
+  # run fails
   for need in $needs; do
+    local wait_only=0
+    if [[ $need == "~"* ]]; then
+      wait_only=1
+      need=${need#\~}
+    fi
     while [ ! -f "$log/$need.verdict" ]; do
       sleep 10
     done
-    if [[ $(cat "$log/$need.verdict") != PASS* ]]; then
+    if [ $wait_only = 0 ] && [[ $(cat "$log/$need.verdict") != PASS* ]]; then
       missing+=" $need"
     fi
   done
@@ -123,7 +131,7 @@ later eco_top_signoff "eco_top eco_slice_signoff" signoff run signoff/eamt_top_e
 
 # the own checks of the base revision
 if [ "$part" = all ]; then
-  now flat_timing "slice_signoff top_signoff" bash scripts/flat_timing.sh
+  now flat_timing "slice_route top_route ~slice_signoff ~top_signoff" bash scripts/flat_timing.sh
   now slvt_slice "slice_signoff" bash scripts/vt_share.sh $results/eamt_slice/layout/final.odb
   now slvt_top "top_signoff" bash scripts/vt_share.sh $results/eamt_top/layout/final.odb
   now outline_slice "slice_signoff" outline $results/eamt_slice/layout/final.odb
@@ -135,10 +143,10 @@ fi
 
 # and of the ECO revision
 now eco_count "eco_slice eco_top" make eco-count
-now flat_timing_eco "eco_slice_signoff eco_top_signoff" make flat-timing-eco
+now flat_timing_eco "eco_slice eco_top ~eco_slice_signoff ~eco_top_signoff" make flat-timing-eco
 
 # hand-off views of both revisions, as their sign-off runs judged them
-now handoff "slice_signoff top_signoff eco_slice_signoff eco_top_signoff" make handoff
+now handoff "slice_route top_route eco_slice eco_top ~slice_signoff ~top_signoff ~eco_slice_signoff ~eco_top_signoff" make handoff
 wait
 
 echo
