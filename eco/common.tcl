@@ -367,6 +367,41 @@ proc route_details {arguments} {
   error "detailed route did not finish in three attempts"
 }
 
+# signal nets named in a detailed router's violation report (lines
+# 'srcs: net:NAME inst:NAME ...'); supplies and special nets are left out.
+# A report that cannot be read, or a net name that the block does not hold,
+# stops the script.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach word [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $word]} continue
+      set name [string range $word 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "violation report $report names net $name, which the block does not hold"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set names [$net getName] 1
+    }
+  }
+  if {[regexp -all {violation type:} $text] && ![llength [regexp -all -inline {srcs:} $text]]} {
+    error "violation report $report has violations without sources"
+  }
+  return [dict keys $names]
+}
+
 # fill in the rows that the change left free, supplies of the new cells
 proc fill_and_connect {fill_masters} {
   filler_placement $fill_masters

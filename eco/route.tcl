@@ -105,15 +105,21 @@ utl::info FLW 987 "[llength $spans] nets across the slices routed on $top_layer 
 # the spans of one bus on neighbouring M7 tracks, 64 nm apart, for their
 # whole 259 um: sign-off's extraction gave res0_addr[71]'s span 63 of its
 # 69 fF as coupling to the two spans beside it, and that span 338 ps at SS.
-# Every other top-layer track over the result buses' columns is therefore
-# blocked while the nets are routed, so a free track stands between two
-# spans; the pins of a bus lie about 0.19 um apart, so the wider pitch fits
-# under each bus. The blockages end 3 um short of the north edge, where the
-# pins lie, and are taken out again after routing. A non-default rule of
-# three times the spacing on the spans did the same, but the detailed router
-# took 36 minutes an iteration with it and was stopped at 715 violations.
+# With ECO_GAP_BLOCKAGES=1 every other top-layer track over the result
+# buses' columns is blocked while the nets are routed, so a free track stands
+# between two spans; the pins of a bus lie about 0.19 um apart, so the wider
+# pitch fits under each bus. The blockages end 3 um short of the north edge,
+# where the pins lie, and are taken out again after routing. On that build
+# the detailed router did not converge with them (eco/route.tcl's two passes
+# below, runs/eco.rst), so by default the spans are shortened instead: a
+# repeater in every channel (eco/eamt_top/eco.tcl) halves the longest span,
+# and its wire delay falls with the square of the length. A non-default rule
+# of three times the spacing on the spans did the same as the blockages, but
+# the detailed router took 36 minutes an iteration with it and was stopped
+# at 715 violations.
+set gap [expr {[info exists ::env(ECO_GAP_BLOCKAGES)] && $::env(ECO_GAP_BLOCKAGES) eq "1"}]
 set gap_blockages {}
-if {[llength $spans]} {
+if {$gap && [llength $spans]} {
   set layer [[ord::get_db_tech] findLayer $top_layer]
   set half_width [expr {[$layer getWidth] / 2}]
   # the result buses' spans only: a whole-level route also gives guides of
@@ -189,7 +195,7 @@ if {$mode eq "held"} {
     utl::info FLW 991 "detailed route, round $round: $left violations"
     if {!$left} break
   }
-} else {
+} elseif {$gap} {
   # With the track blockages in place the router's fifth iteration, the
   # first on guide tiles, ran on one thread at 21 GB for over 15 minutes
   # after four iterations had left 75 violations (without blockages, on the
@@ -206,6 +212,26 @@ if {$mode eq "held"} {
   # from its third to its eighth iteration, about a minute each, nearly all
   # shorts on M6 and M7; it stops after 16, and sign-off judges what is left.
   route_details [list -droute_end_iter 15 -output_drc $report -verbose 1]
+} else {
+  route_details [list -droute_end_iter 64 -output_drc $report -verbose 1]
+  # Every whole-level route of the ECO without the base's strip settings
+  # kept one M6 short at u_slice1's west edge (net3296 into the slice's
+  # blockage and VDD, runs/eco.rst). The nets named in what the router
+  # leaves get their wires taken out and are routed again, the rest held by
+  # their wires, for up to two rounds.
+  for {set round 1} {$round <= 2} {incr round} {
+    set names [violation_nets $report]
+    utl::info FLW 995 "detailed route: [llength $names] signal nets in violations: [lrange $names 0 9]"
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file copy -force $report $report.$round
+    route_details [list -droute_end_iter 64 -output_drc $report -verbose 1]
+  }
 }
 
 # The routed database is written with the held nets (if any) and the track

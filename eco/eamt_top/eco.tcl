@@ -49,8 +49,12 @@ write_pin_placement $results/result_pins.tcl
 
 # Each result bit of u_slice0 to u_slice2 gets an LVT repeater in the channel
 # just north of its slice, at the x of its pin, so that the rest of its route
-# runs straight north on a kept M7 track. A bit whose route from there is
-# longer than 260 um gets a second one in the farthest channel within 260 um.
+# runs straight north on a kept M7 track, and one in each further channel
+# until what is left to the north edge is at most 140 um. With the limit at
+# 260 um, a repeater only in every other channel, the second build of
+# d1a5457's flow had 259 um spans of 3.23 kOhm and 69 fF (63 fF of it
+# coupling to the neighbouring spans) at 338 ps at SS (runs/eco.rst); a span
+# of half the length has half the resistance and half the capacitance.
 # Left to the resizer, the repeaters stayed on the east channel, whose
 # vertical tracks the three buses overflowed in global routing.
 set slices [lmap index {0 1 2 3} {find_macro "^u_slice$index\$"}]
@@ -63,13 +67,14 @@ lappend channels [expr {([microns [[[lindex $slices 3] getBBox] yMax]] + $die_y2
 # second build of d1a5457's flow; most of that was coupling (eco/route.tcl),
 # and the repeaters start one size up.
 set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set longest_span 140.0
 set repeaters 0
 foreach index {0 1 2} {
   set stops [list [lindex $channels $index]]
-  while {$die_y2 - [lindex $stops end] > 260.0} {
+  while {$die_y2 - [lindex $stops end] > $longest_span} {
     set next ""
     foreach y $channels {
-      if {$y > [lindex $stops end] && $y - [lindex $stops end] <= 260.0} {
+      if {$y > [lindex $stops end] && $y - [lindex $stops end] <= $longest_span} {
         set next $y
       }
     }
