@@ -64,8 +64,16 @@ set slice_boxes [lmap inst [macro_instances] {
 # took M3 in the east strip (259 um for one span, 548 ps at SS).
 set die_east [[$block getDieArea] xMax]
 set spans {}
+# Only the result buses' spans are taken: on this build's base, other
+# two-pin nets that cross a slice (net3384, from the west strip at x 8.4 um
+# to x 26.2 um) got an end guide on every layer across u_slice2, and the
+# detailed router followed it on M6 into the slice's blockage: 12 shorts
+# with VDD, VSS and the slice that no further iteration mended (the M6
+# short of earlier ECO runs, net3296 at u_slice1's west edge, was
+# likely of the same kind, but its guides were not read).
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] + [$net getBTermCount] != 2} continue
+  if {![regexp {^(eco_repeater_\d+_in|res\d_.*)$} [$net getName]]} continue
   set driver ""
   set load ""
   foreach iterm [$net getITerms] {
@@ -217,9 +225,11 @@ if {$mode eq "held"} {
   # Every whole-level route of the ECO without the base's strip settings
   # kept one M6 short at u_slice1's west edge (net3296 into the slice's
   # blockage and VDD, runs/eco.rst). The nets named in what the router
-  # leaves get their wires taken out and are routed again, the rest held by
-  # their wires, for up to two rounds.
-  for {set round 1} {$round <= 2} {incr round} {
+  # leaves get their wires taken out and are routed again, once, the rest
+  # held by their wires. On a net whose guide crossed a slice this did not
+  # help (12 violations before, 28 after); the span rule above mends that
+  # cause.
+  for {set round 1} {$round <= 1} {incr round} {
     set names [violation_nets $report]
     utl::info FLW 995 "detailed route: [llength $names] signal nets in violations: [lrange $names 0 9]"
     if {![llength $names]} break
