@@ -122,8 +122,49 @@ utl::info FLW 985 "[llength $result_nets] result nets and [llength $key_nets] ke
 # The planned repeaters must stay, so the resizer sizes them and may add to
 # them but removes no buffer.
 repair_design -max_wire_length 300
+
+# The base top's key inputs carry hold cells that the keys' setup at 550 ps
+# cannot afford: on the top of e9f10ff's clean-checkout run, key2_valid ran
+# through HB4xp67, BUFx2 and HB4xp67 (242 ps at SS) and missed setup by
+# 81.5 ps, with 93.5 ps of hold slack at FF. The hold cells (the resizer's
+# hold* instances) on key paths that miss setup at SS are taken out, and
+# hold is repaired again as the base flow repairs the key inputs
+# (flow/eamt_top/route_repair.tcl): minimum input delay 28 ps early for the
+# slice view's short hold constraint, and a 5 ps margin.
+set key_ports [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -corner SS -from $key_ports -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match hold* $name] && [string match {[HB][BU]*} [get_property $cell ref_name]]} {
+      dict set hold_cells $name 1
+    }
+  }
+}
+set hold_cells [dict keys $hold_cells]
+foreach name $hold_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    error "hold cell $name is not in the block"
+  }
+}
+# remove_buffers with no name strips every buffer, so it runs only with names
+if {[llength $hold_cells]} {
+  remove_buffers {*}$hold_cells
+}
+utl::info FLW 980 "[llength $hold_cells] hold cells taken out of key paths that miss setup at SS"
 repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -skip_gate_cloning -skip_pin_swap
+# the clock reference of the SDC's input delays, as read_sdc left it
+if {![info exists ::core]} {
+  error "the SDC left no clock reference (core) for the key inputs"
+}
+set core $::core
+set_input_delay {*}$core -min -28 $key_ports
+repair_timing -hold -hold_margin 5 -skip_gate_cloning -skip_pin_swap
+set_input_delay {*}$core -min 0 $key_ports
 place_changes $start
 
 restore_dont_touch $marks
