@@ -156,7 +156,13 @@ if {[llength $hold_cells]} {
   remove_buffers {*}$hold_cells
 }
 utl::info FLW 980 "[llength $hold_cells] hold cells taken out of key paths that miss setup at SS"
-repair_timing -setup -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+# The M7 estimates read the result spans faster than the routed extraction,
+# whose coupling between neighbouring spans they leave out: with 140 um
+# spans and no margin, the estimate had no setup miss while the routed
+# u_slice0 bus read -13.2 ps (res0_addr[10]: three BUFx6f spans of 104 ps at
+# SS and 121 ps of slew at the port). The repair therefore sizes to a 50 ps
+# setup margin.
+repair_timing -setup -setup_margin 50 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 # the clock reference of the SDC's input delays, as read_sdc left it
 if {![info exists ::core]} {
   error "the SDC left no clock reference (core) for the key inputs"
