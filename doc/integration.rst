@@ -49,8 +49,9 @@ asynchronous. ``clk`` enters at the southwest corner, where the chip's clock
 spine ends. The block's clock insertion from the ``clk`` pin to any register
 is at most 595 ps, and its skew at most 100 ps, at SS and at FF, so the chip
 balances its own registers against the block with those figures. Flat timing
-through both levels (``make flat-timing``) of the top rebuilt with the flow of
-commit 2f6aba6 gave:
+through both levels (``make flat-timing``) of the release build (the
+``flat_timing`` step of ``make signoff`` from a clean checkout of e9f10ff)
+gave, with times midway between the early and the late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +59,24 @@ commit 2f6aba6 gave:
    * - corner
      - insertion to registers, min to max (mean)
      - skew
-     - ``clk`` pin to the slices' clock pins
+     - ``clk`` pin to each slice's first clock cell, behind its ``clk`` pin
    * - SS
-     - 492.5 to 549.6 ps (509.0)
-     - 57.1 ps
-     - 276.3 ps at ``u_slice0``
+     - 470.7 to 538.2 ps (505.9)
+     - 67.6 ps
+     - 268.8 ps (``u_slice0``, ``u_slice1``) to 278.3 ps (``u_slice2``)
    * - FF
-     - 364.2 to 409.0 ps (388.4)
-     - 44.8 ps
-     - 220.9 ps at ``u_slice0``
+     - 353.9 to 407.9 ps (384.3)
+     - 54.1 ps
+     - 213.4 ps (``u_slice0``, ``u_slice1``) to 222.6 ps (``u_slice2``)
 
 ``pclk`` needs no balance with ``clk``. In ``shift`` mode every clock runs at
 10 ns.
 
 Inside ``eamt_top`` each slice is one macro whose Liberty view carries its own
 clock latency from its ``clk`` pin to its registers, as ``report_clock_latency``
-gives it on the routed slice, early to late with the 5% derate:
+gives it on the routed slice of the release build (its figures equal
+those of the builds before), early to late with the 5%
+derate (the views' constraints themselves hold no derate, see Views delivered):
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +140,12 @@ be1f964.
 
 In that netlist chain 16 set the shift to 2,359 cycles a pattern. The top's
 stitching now puts its ``clk`` flops behind the slice chains. The shift
-simulation of the routed netlist of the ``make signoff`` run at commit 2d61794
-(``make scan-flush-top``) passes with chains of 1,636 to 1,691 flops and the
-``pclk`` chain of 328, so a pattern takes 1,691 shift cycles, 16.9 us at the
-10 ns shift clock; the top rebuilt since changed only its routing stages, so
-its chains are those of that netlist (not simulated again).
+simulation of the routed netlist of the release build (the
+``scan_flush_top`` step of ``make signoff`` from a clean checkout of e9f10ff)
+passes with chains of 1,636 to 1,691 flops and the ``pclk`` chain of 328, so
+a pattern takes 1,691 shift cycles, 16.9 us at the 10 ns shift clock. The ECO
+revision adds no flop and moves none, so its chains are the base's (its
+netlist was not shift-simulated).
 
 Budgets at the boundary
 -----------------------
@@ -202,11 +206,11 @@ The block routes signals on M1 to M7, so the chip may use M8 and above over it.
    * - ``eamt_slice``
      - 43.48 mW (estimate)
      - 0.53%
-     - sign-off run of the slice in ``make signoff`` at 2d61794
+     - sign-off run of the slice in ``make signoff`` from a clean checkout of e9f10ff
    * - ``eamt_top``, slices included
-     - 182.84 mW (estimate)
-     - VSS 1.51%, VDD 0.60%
-     - sign-off run of the top in ``make signoff`` at 2d61794
+     - 183.03 mW (estimate)
+     - 1.51% (the worse rail)
+     - sign-off run of the top in ``make signoff`` from a clean checkout of e9f10ff
 
 The SRAMs have typical models only, with 2.0 mW counted for each 256x32 or
 256x64 and 3.5 mW for each 256x128, so every power and IR figure above is an
@@ -218,16 +222,19 @@ Views delivered
 ``make handoff`` writes, for each revision (``build/handoff/base`` and
 ``build/handoff/eco``) and each level: the GDS (the top's with the slices
 merged), a LEF abstract, Liberty at SS, FF and TT (each corner written in a
-session of its own, the clock port without a driving cell), the gate netlist,
+session of its own, every input without a driving cell, since
+``write_timing_model`` counts that cell into the arcs; the views' constraints
+hold no derate, so the slice's 5% OCV is not in them and flat timing through
+both levels is the check of its boundary paths), the gate netlist,
 SPEF at SS, FF and TT from the sign-off run, and the SDC of the ``func`` and
 ``shift`` modes, with a manifest of SHA-256 sums. The SRAMs have typical
 models only, so timing and power figures that rest on them are estimates.
 
-The hand-off of this checkout (runs/handoff_manifest.txt, 44 views) took the
-base revision from the ``make signoff`` run of a clean checkout of d1a5457,
-which signs off at both levels, and the ECO revision from a second build of
-that flow, whose slice signs off and whose top does not (runs/eco.rst). The
-ECO revision's top SDC reads the base revision's; the hand-off writes the
-constraints as read, with the base file in its place. ``make handoff-bad``
+The hand-off of the release build (its ``handoff`` step of ``make
+signoff-eco`` at 06b2cf7; runs/handoff_manifest.txt) took both revisions from
+that build: the base revision signs off at both levels, the ECO revision's
+slice signs off and its top does not (runs/eco.rst). The ECO revision's top
+SDC reads the base revision's; the hand-off writes the constraints as read,
+with the base file in its place. ``make handoff-bad``
 shows the hand-off failing (HANDOFF FAIL, 21 views missing) when a revision's
 results are absent.

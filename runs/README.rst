@@ -422,6 +422,46 @@ the die.
      - 1 short
      - 209.736 x 574.56
      - eco.rst
+   * - ``make signoff`` at ff5f740 in a clean checkout whose flow stages ran at 1489fa3 and 68a4216 (SIGNOFF PASS at both levels, recorded; flat timing FAIL by 3.4 ps at SS; the slice's ``--release`` run SIGNOFF PASS, 28 checks). The machine was replaced before its ECO steps ended and its results were lost; its figures stand here as they were read then
+     - both
+     - GDS, sign-off runs, own checks
+     - +17.6 (top), +32.3 (slice)
+     - 0
+     - +4.9, +2.1 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - README.md
+   * - ``make signoff`` from a clean checkout of e9f10ff (15 of 20 steps pass: SIGNOFF PASS at both levels, recorded; flat timing PASS, SS setup +5.9 ps; the slice's ECO revision SIGNOFF PASS; the top's ECO stopped by hand in its detailed route, where a guide across u_slice2 kept 12 M6 shorts, and the four steps after it not run)
+     - both
+     - GDS, sign-off runs, own checks
+     - +24.4 (top), +32.3 (slice)
+     - 0
+     - +5.2, +2.1 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - README.md, top_backend.rst
+   * - ``make signoff-eco`` at 06b2cf7 on that run's base results: slice ECO SIGNOFF PASS (28 checks, 0 cells changed); top ECO SIGNOFF FAIL (27 passed; slack -16.9 ps and 79 slew pins failed), 1,105 of 12,597 cells changed (8.77%); flat timing of the ECO revision FAIL (-25.5 ps at SS); hand-off HANDOFF PASS (44 views)
+     - both
+     - ECO GDS, sign-off runs, own checks
+     - -16.9 (top ECO)
+     -
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 209.736 x 574.56
+     - eco.rst
+   * - ``signoff run --release`` on those results: ``eamt_slice`` SIGNOFF PASS (28 passed), ``eamt_top`` SIGNOFF PASS (29 passed), ``eamt_slice-eco`` SIGNOFF PASS (29 passed), ``eamt_top-eco`` SIGNOFF FAIL (28 passed; slack and electrical failed)
+     - both
+     - sign-off runs
+     - as above
+     -
+     -
+     -
+     -
+     -
+     - README.md
    * - testbench and mutants
      - both
      - RTL
@@ -436,5 +476,6 @@ the die.
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
 slice and top, from the flow's picture scripts, scaled down;
 ``eamt_slice_routed.png`` and ``eamt_top_routed.png`` are the routed slice and top,
-from ``save_image``; the top's is that of the second build of d1a5457's flow,
-the ECO's base, scaled to 360 pixels wide.
+from ``save_image``; the top's is the base top of the ``make signoff`` run
+from a clean checkout of e9f10ff (reports/6_final_layout.png), scaled to 360
+pixels wide by scripts/scale_picture.py.

@@ -1,5 +1,13 @@
+ECO revision
+============
+
+The sections follow in the order the runs were made. The release build's ECO
+revision is the last section, "ECO of the top with the spans apart"; the
+earlier sections ran on earlier base databases and record how the scripts
+came to be as they are.
+
 ECO revision on the previous base databases
-============================================
+-------------------------------------------
 
 The ECO revision is made by scripts on the base revision's routed databases
 (``make eco``, eco/eco.mk). The slice's script (eco/eamt_slice/eco.tcl) repairs
@@ -360,5 +368,187 @@ Insertion fell by 64.6 ps at SS from its base (538.4 ps): the clock cells are
 frozen, but the ECO's whole-level route, without the strips' settings, routed
 the clock legs again. This supports the reading that the strips' settings
 pushed the base's clock legs off M5 in the west strip (runs/top_backend.rst),
-and it breaks the issue's demand that the ECO leave insertion and skew as
+and it breaks the ECO revision's requirement that insertion and skew stay as
 the base has them.
+
+
+ECO of the top on the clean-checkout base
+------------------------------------------
+
+The base revision was rebuilt by ``make signoff`` from a clean checkout of
+e9f10ff (README.md, Targets and results). Three changes to the top's ECO
+followed from the runs above and from one on this base:
+
+- **Shorter spans.** A result repeater now stands in every channel until at
+  most 140 um are left to the north edge (eco/eamt_top/eco.tcl), in place of
+  every other channel with spans up to 259.2 um. ``u_slice0``'s bits get
+  repeaters at y = 180.09, 309.69 and 439.29 um, ``u_slice1``'s at 309.69
+  and 439.29 um and ``u_slice2``'s at 439.29 um; the longest span is 135.3 um,
+  from the last channel to the north edge. A span's wire delay goes with its
+  resistance times its capacitance, both half as large at half the length.
+  That is 864 repeaters, 144 more than before.
+- **No track blockages.** The blockages of every other M7 track over the
+  result buses (the section before) stay as ``ECO_GAP_BLOCKAGES=1``; with
+  them the detailed router did not converge on the second build's base. The
+  whole-level route runs with the default 64 iterations.
+- **Guides of their own for the result spans only.** A first ECO on this
+  base, at 6 threads in a scratch folder with the flow's own extraction in
+  place of the sign-off run's, routed to 12 violations after 64 iterations,
+  all on one net: ``net3384``, from ``place3385`` in the west strip
+  (x 8.4 um, y 325.6 um) to ``place3384`` (x 26.2 um, y 176.6 um). It
+  crosses ``u_slice1``, so the span rule in eco/route.tcl had given it a
+  column guide on M7 and, at each end, a guide on every layer from one pin's
+  x to the other's, which at its driver lay across ``u_slice2``. The router
+  followed that guide on M6 into the slice (shorts with the slice's blockage,
+  VDD and VSS at x 10.8 to 25.1 um, y 322.4 to 328.2 um). Routing the net
+  again with the same guides gave 28 violations. The rule now takes only
+  the result buses' nets; other nets that cross a slice go to the global
+  router, which gives the slices no capacity and keeps them in the strips.
+  The M6 short of the runs before (``net3296`` at ``u_slice1``'s west edge)
+  was likely of the same kind; its guides were not read. One round of
+  routing again the nets left in violation stays in the script.
+
+The ECO run inside ``make signoff`` at e9f10ff was stopped by hand in its
+detailed route (at iteration 6, 28 violations) together with the scratch run,
+whose route had the same command line; the four steps after it were not run.
+``make signoff-eco`` then ran the ECO revision's steps again on that run's
+base results. At 822c326 the top's route ended with no violation, but its
+finishing session stopped at its first line (``FLOW_DIR`` was not passed to
+it; 2ff068b passes it). Two runs after it were stopped by hand within their
+first minutes, one for the setup margin below and one because a sign-off run
+of the stopped run still wrote into the same folder; the third, at 06b2cf7,
+is the one recorded.
+
+Two further changes went in before that run, each from this base's figures:
+
+- **Hold cells off the key paths.** Read against the ECO budgets before any
+  change, this base top missed the keys' setup by 42.6 to 81.5 ps
+  (``key2_valid``: HB4xp67, BUFx2 and HB4xp67 on its input, 242 ps at SS,
+  with 93.5 ps of hold slack at FF). The script takes the resizer's hold
+  cells off every key path that misses setup at SS (226 cells) and repairs
+  hold again as the base flow repairs the key inputs: minimum input delay
+  28 ps early, 5 ps margin (15 hold buffers).
+- **A setup margin of 50 ps** in the repair before routing, since the M7
+  estimates leave out the spans' coupling. It resized no cell; its log
+  says only that it could not repair every setup miss (RSZ-0062), and why
+  was not read further.
+
+``make signoff-eco`` at 06b2cf7, steps as its summary gives them:
+
+.. code-block:: text
+
+   base: u_slice0 results 238.5 ps, keys -69.9 ps, key hold 36.9 ps
+   base: u_slice1 results 239.0 ps, keys -77.1 ps, key hold 37.4 ps
+   base: u_slice2 results 224.2 ps, keys -81.5 ps, key hold 36.3 ps
+   base: u_slice3 results 219.6 ps, keys -42.6 ps, key hold 39.2 ps
+   base: all paths, worst setup -81.5 ps, worst hold 5.2 ps
+   ECO: u_slice0 results -7.1 ps, keys 12.5 ps, key hold 34.7 ps
+   ECO: u_slice1 results 42.6 ps, keys 16.6 ps, key hold 31.1 ps
+   ECO: u_slice2 results 108.8 ps, keys 11.5 ps, key hold 34.1 ps
+   ECO: u_slice3 results 179.5 ps, keys 14.7 ps, key hold 36.6 ps
+   ECO: all paths, worst setup -16.9 ps, worst hold -0.6 ps
+   M7 blockages taken out: 15
+   u_slice0 bus on the north edge from x = 182.800 to 208.656 um
+   u_slice1 bus on the north edge from x = 156.816 to 182.672 um
+   u_slice2 bus on the north edge from x = 130.704 to 156.624 um
+   u_slice3 bus on the north edge from x = 105.936 to 130.576 um
+   cells added: 879
+   cells resized: 0
+   cells moved: 0
+   cells removed: 226
+   changed 1105 of 12597 standard cells
+   ECO PASS build/eco/eamt_slice/6_final.odb: 0 changed (0 added, 0 resized, 0 moved, 0 removed) of 28974 standard cells, 0.00% against at most 2%; flops and macros unchanged
+   ECO PASS build/eco/eamt_top/6_final.odb: 1105 changed (879 added, 0 resized, 0 moved, 226 removed) of 12597 standard cells, 8.77% against at most 10%; flops and macros unchanged
+
+Each repeater stands at the x of its bit's north-edge pin, and each span's
+guide is a 1.2 um wide M7 column at that x, within which the detailed router
+picks the track (eco/eamt_top/eco.tcl, eco/route.tcl; result_pins.tcl in the
+ECO folder gives the pins). The whole-level detailed route ended with
+no violation. The keys now meet
+the 550 ps budget at every slice, and ``u_slice0``'s results are 159.6 ps
+better than with repeaters in every other channel (-7.1 against -166.7 ps on
+the second build's base). Its sign-off run (``eco_top_signoff``, 1,705 s)
+ended SIGNOFF FAIL with 27 checks passed, ``routing``, ``lvs``, ``drc``,
+``frozen``, ``equiv``, ``ir`` and ``parasitics`` among them, and two failed:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 79 pins over; worst u_broadcast/slice_stage[1].data_q[71]$_DFF_P_/D 0.5117 ns (at most 0.32), place3214/A 0.5114 ns
+   FAIL  slack        setup/func/SS: -0.016854 ns, u_broadcast/out_entry[94]$_DFF_P_/QN to u_broadcast/slice_stage[3].data_q[94]$_DFF_P_/D; 3 of 6609 endpoints miss
+                      output_setup/func/SS: -0.015729 ns, u_slice0/res_tag[2] to res0_tag[2]; 5 of 632 endpoints miss
+
+Hold at FF passed (+2.3 ps). The setup and slew misses inside the top lie on
+the broadcast stage nets, which the whole-level route laid without the base
+flow's strip settings (flow/eamt_top/strips.tcl): from ``place3284`` one such
+net carries 51 fF and took 190 ps of wire at SS. Its span repeaters were
+BUFx6f, each 104 ps a span on 35 fF at SS.
+
+Flat timing of that ECO revision (its ``flat_timing_eco`` step):
+
+.. code-block:: text
+
+   SS  setup_wns_ps = -25.5  hold_wns_ps = 19.9  insertion_max_ps = 473.2  insertion_mean_ps = 434.5  skew_ps = 79.2
+   FF  setup_wns_ps = 140.6  hold_wns_ps = 2.3   insertion_max_ps = 344.3  insertion_mean_ps = 324.3  skew_ps = 54.9
+   FLAT FAIL flat timing of build/signoff/eamt_top-eco and build/signoff/eamt_slice-eco
+
+Insertion and skew stay within 595 and 100 ps, but not as the base has them
+(538.2 ps and 67.6 ps at SS): the whole-level route routes the frozen clock
+cells' wires again, and the clock legs came out 65 ps faster at SS, as on
+the second build's base. Its ``handoff`` step wrote both revisions (HANDOFF
+PASS, 44 views).
+
+Where the top's ECO stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO revision is not signed off. Its best run is the one above
+(``make signoff-eco`` at 06b2cf7): keys met, routing, LVS, DRC, ``frozen``
+and ``equiv`` passing, 8.77% of the top's cells changed against 10%, and
+three misses, each in signoff/pending:
+
+- setup at SS, -16.9 ps inside the top (broadcast stage nets) and -15.7 ps
+  on ``u_slice0``'s results;
+- 79 pins over the slew limit at SS on the broadcast stage nets;
+- flat timing -25.5 ps at SS, with insertion and skew moved from the base's.
+
+The runs that led here, each on its own cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - worst figure
+     - what stopped it
+   * - BUFx4 repeaters in every other channel (259 um spans), whole-level route, second build of d1a5457's flow
+     - results -180.3 ps at sign-off, one M6 short
+     - span coupling (63 of 69 fF to the neighbouring spans); the short from a west-strip net's guide across a slice
+   * - non-default rule of three times the M7 spacing on the spans, other nets held
+     - 715 router violations, stopped
+     - 26 to 36 minutes a detailed-route iteration
+   * - every other M7 track blocked over the buses, held nets or whole level
+     - 66 to 130 router violations
+     - the router's guide-tile iteration hung (21 GB, one thread) or stopped with signal 6
+   * - BUFx6f repeaters in every channel (spans of 135 um at most), spans' guides for the result nets only, key hold cells taken off, 06b2cf7
+     - setup -16.9 ps, results -15.7 ps, 79 slew pins, flat -25.5 ps
+     - the whole-level route lays the stage nets and the clock legs without the base's strip settings
+
+All four route the whole level again, as the base flow does, because the
+detailed router reroutes every net in its first pass. What the whole-level
+route moves, the stage nets and the clock legs, is what remains: with the
+base's strip settings applied the ECO's global route overflowed (4,987 on
+the 2f6aba6 base), and holding the unchanged nets as special wires ended in
+a crash of the detailed router. The method that keeps every other wire as
+it is, a scratch session from the DEF in which the held nets are special and
+the changed nets' routes are spliced back into the patched DEF, has not been
+tried.
+
+A trial after the 06b2cf7 run, with BUFx12f repeaters and one repair round
+(``repair_design``, setup and hold repair on the routed wires' extraction,
+then the level routed again) after the first detailed route, ran in a scratch
+folder from uncommitted scripts. Its first detailed route, which with BUFx6f
+repeaters had ended clean, stood at 105 to 113 violations from its third
+iteration on, then at 209 and 191 by its twentieth, about a minute an
+iteration, and was stopped before its repair round; the wider repeaters are the likely cause, but the violations
+were not read. Its scripts are not in this checkout.
+
+
+

@@ -536,3 +536,64 @@ Sign-off figures: slice setup +32.3 ps at SS, hold +2.1 ps at FF, IR drop
    SS  setup_wns_ps = 19.6   hold_wns_ps = 19.9  insertion_max_ps = 546.4  insertion_mean_ps = 504.7  skew_ps = 66.1
    FF  setup_wns_ps = 279.5  hold_wns_ps = 4.0   insertion_max_ps = 406.6  insertion_mean_ps = 383.2  skew_ps = 49.2
    FLAT PASS flat timing of build/signoff/eamt_top and build/signoff/eamt_slice: insertion at most 595 ps, skew at most 100 ps, no negative slack
+
+``make signoff`` from a clean checkout of e9f10ff
+--------------------------------------------------
+
+A fresh clone of e9f10ff with an empty build folder, ``make signoff`` at 8
+threads (about 05:50 to 08:00 on this machine, which had been replaced, so
+nothing of the builds before was at hand). Its sign-off runs wrote their
+figures with ``--record`` (runs/signoff.csv). Summary
+(build/signoff/summary.txt):
+
+.. code-block:: text
+
+   slice_route        PASS   (2,584 s)
+   top_route          PASS   (2,764 s)
+   power_sources      PASS
+   slice_signoff      PASS   SIGNOFF PASS eamt_slice: 27 passed
+   top_signoff        PASS   SIGNOFF PASS eamt_top: 28 passed
+   eco_slice          PASS
+   eco_slice_signoff  PASS   SIGNOFF PASS eamt_slice-eco: 28 passed
+   eco_top            FAIL (see build/signoff/steps/eco_top.log)
+   eco_top_signoff    FAIL (not run, it needs eco_top)
+   flat_timing        PASS
+   slvt_slice         PASS   477 of 28974 cells SLVT, 1.6%
+   slvt_top           PASS   965 of 12597 cells SLVT, 7.7%
+   outline_slice      PASS
+   outline_top        PASS
+   reset_xcheck       PASS
+   scan_flush_slice   PASS
+   scan_flush_top     PASS   18 chains, longest 1,691 flops
+   eco_count          FAIL (not run, it needs eco_top)
+   flat_timing_eco    FAIL (not run, it needs eco_top)
+   handoff            FAIL (not run, it needs eco_top)
+   make signoff (all): 5 of 20 steps failed: eco_top eco_top_signoff eco_count flat_timing_eco handoff
+
+The top's ECO was stopped by hand in its detailed route together with a
+scratch ECO run whose route had the same command line; its route stood at 28
+violations (runs/eco.rst). The ECO steps ran again with ``make signoff-eco``
+at 06b2cf7 on these base results. The top's repair after routing in this
+run:
+
+.. code-block:: text
+
+   detailed route:        setup 92.3 ps, hold -3.2 ps, 90 slew violations
+   repair round 1:        506 cells: setup 9.6 ps, hold 3.5 ps, 19 slew violations
+   repair round 2:        106 cells: setup 22.4 ps, hold 5.0 ps, 32 slew violations
+   repair round 3:        55 cells: setup 23.3 ps, hold 5.2 ps, 4 slew violations
+   threshold swaps:       2 cells: setup 23.4 ps, hold 5.2 ps, 4 slew violations
+   stronger drivers:      2 drivers, 4 nets routed again: setup 23.4 ps, hold 5.2 ps, 0 slew violations
+
+Sign-off figures: slice setup +32.3 ps at SS, hold +2.1 ps at FF, IR drop
+0.53%, 43.48 mW; top setup +24.4 ps at SS, hold +5.2 ps at FF, IR drop 1.51%,
+183.03 mW. Flat timing:
+
+.. code-block:: text
+
+   SS  setup_wns_ps = 5.9    hold_wns_ps = 19.9  insertion_max_ps = 538.2  insertion_mean_ps = 505.9  skew_ps = 67.6
+   FF  setup_wns_ps = 272.2  hold_wns_ps = 4.0   insertion_max_ps = 407.9  insertion_mean_ps = 384.3  skew_ps = 54.1
+   FLAT PASS flat timing of build/signoff/eamt_top and build/signoff/eamt_slice: insertion at most 595 ps, skew at most 100 ps, no negative slack
+
+``signoff run --release`` on these results: ``eamt_slice`` SIGNOFF PASS (28
+passed), ``eamt_top`` SIGNOFF PASS (29 passed, ``record`` among them).

@@ -10,49 +10,93 @@ an APB port and swaps them into all four slices in one cycle. The design is
 
 <img src="runs/eamt_top_routed.png" alt="routed eamt_top: four slices in a column over the top logic strip" width="120"> <img src="runs/eamt_slice_routed.png" alt="routed eamt_slice" width="360">
 
-The design is not signed off as a whole: its base revision is, its ECO
-revision is not. The RTL was frozen at commit 7202c0d and has since changed
-only with a report as the reason (doc/spec.rst, RTL freeze). One `make signoff`
-from a clean checkout of commit d1a5457, with build/ empty, passed all 13 of its
-steps: SIGNOFF PASS for `eamt_slice` and for `eamt_top`, both recorded with
-`--record` (runs/signoff.csv), flat timing through the hierarchy at SS and FF
-with insertion and skew within their targets, and the project's own checks.
-The slice holds its keys and results to the ECO revision's budgets, the larger
-column of the port-budget table. The slice's ECO revision signs off too. The
-top's ECO revision reaches GDS within 5.86% of changed cells but misses its
-result budget and keeps one short (runs/eco.rst), so release 1.0 is not made.
+## Release 1.0
+
+Release 1.0 is commit 06b2cf7, tagged `v1.0`; every figure below comes from
+the build of that release named in each row. The build is one `make signoff`
+from a clean checkout of e9f10ff with build/ empty (8 threads), whose ECO
+steps then ran again with `make signoff-eco` at 06b2cf7 on the same base
+results: the commits between e9f10ff and 06b2cf7 change only eco/, so the
+base revision's inputs are the same at both.
+The first pass of the ECO steps inside `make signoff` did not finish: its
+top ECO was stopped by hand in its detailed route (28 violations at its
+sixth iteration; a scratch run of the same scripts traced its shorts to a
+guide across `u_slice2`), and the four steps after it were not run
+(runs/eco.rst).
+
+Signed off (SIGNOFF PASS, recorded with `--record` in runs/signoff.csv):
+
+- the base revision, both levels: `eamt_slice` (27 checks) and `eamt_top`
+  (28 checks), with flat timing through the hierarchy passing at SS and FF;
+- the ECO revision of `eamt_slice` (28 checks; 0 cells changed).
+
+Not signed off, each in signoff/pending with its figure and cause:
+
+- the ECO revision of `eamt_top`: SIGNOFF FAIL, 27 checks passed (routing,
+  LVS, DRC, `frozen`, `equiv` among them), `slack` (setup -16.9 ps at SS on
+  broadcast stage nets, -15.7 ps on `u_slice0`'s results) and `electrical`
+  (79 pins over the slew limit at SS) failed;
+- flat timing of the ECO revision: FLAT FAIL, setup -25.5 ps at SS, with
+  insertion and skew moved from the base's.
+
+Release 1.0 is therefore made with the top's ECO revision open: the misses
+stand listed after the attempts of runs/eco.rst, with their best figures.
+
+`signoff run --release` verdicts on these results:
+
+| level and revision | `--release` verdict |
+|---|---|
+| `eamt_slice`, base | SIGNOFF PASS, 28 passed (`record` among them) |
+| `eamt_top`, base | SIGNOFF PASS, 29 passed (`record` among them) |
+| `eamt_slice-eco` | SIGNOFF PASS, 29 passed (`frozen` and `record` among them) |
+| `eamt_top-eco` | SIGNOFF FAIL, 28 passed; `slack` and `electrical` failed, as in its recorded run |
+
+In the release clone `lock` is not applicable (the locked limits lie outside
+the clone); it passes in this checkout and in CI (`make check`).
 
 ## Targets and results
 
-Figures are from the runs named; runs/README.rst gives the commit of each. The
-base revision's figures come from the `make signoff` run from a clean checkout
-of d1a5457 (runs/top_backend.rst, last section). The ECO rows come from a
-second build of the same flow in the project's own build folder, whose top
-differs from the clean run's (the top's flow does not repeat exactly, see the
-weaknesses below): its top passed every check of its sign-off run but
-`record` (setup +17.9 ps, hold +4.1 ps, flat timing passing), and the ECO
-revision was made on it.
+Base revision: `make signoff` from a clean checkout of e9f10ff (its summary
+is in runs/top_backend.rst, last section). ECO revision: `make signoff-eco` at
+06b2cf7 on that run's base results (runs/eco.rst, last sections). Figures at
+SS in `func` unless named; hold at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, `eamt_slice` | 1.0 ns | setup slack +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; the same figures with `--release` on the other build's slice (SIGNOFF PASS, 29 checks) | `make signoff` at d1a5457, runs/slice_backend.rst |
-| slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | keys +69.8 ps, results +32.3 ps at SS (sign-off run of 5a93308; the slice's slack has not changed since) | slice sign-off run |
-| core clock at SS, `eamt_top` | 1.0 ns | setup +32.8 ps at SS, hold +5.1 ps at FF, no pin over the slew limit; SIGNOFF PASS, 28 checks, recorded | `make signoff` at d1a5457, runs/top_backend.rst |
-| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +19.6 ps, hold +19.9 ps; FF setup +279.5 ps, hold +4.0 ps: FLAT PASS | `make signoff` at d1a5457 (its `flat_timing` step) |
-| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 546.4 ps (mean 504.7), skew 66.1 ps; FF at most 406.6 ps (mean 383.2), skew 49.2 ps: met | same step |
-| slice clock insertion and spread | 300 ps, 50 ps | 224.4 to 258.9 ps at SS (34.5 ps), 157.5 to 188.1 ps at FF (30.6 ps) | sign-off run of the slice, runs/slice_backend.rst |
+| core clock at SS, `eamt_slice` | 1.0 ns | setup +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; `--release` SIGNOFF PASS, 28 checks | `make signoff` at e9f10ff (`slice_signoff`), release run on its results |
+| slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | results +32.3 ps (sign-off), keys +67.8 ps (the ECO script's report on the sign-off parasitics) | same run, `eco_slice` step |
+| core clock at SS, `eamt_top` | 1.0 ns | setup +24.4 ps, hold +5.2 ps at FF, no pin over the slew limit; SIGNOFF PASS, 28 checks, recorded; `--release` SIGNOFF PASS, 29 checks | `make signoff` at e9f10ff (`top_signoff`), release run on its results |
+| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +5.9 ps, hold +19.9 ps; FF setup +272.2 ps, hold +4.0 ps: FLAT PASS | `make signoff` at e9f10ff (`flat_timing`) |
+| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 538.2 ps (mean 505.9), skew 67.6 ps; FF at most 407.9 ps (mean 384.3), skew 54.1 ps: met | same step |
+| slice clock insertion and spread | 300 ps, 50 ps | 200.2 to 267.4 ps at SS in the slice's view, registers 218.0 to 252.6 ps behind the slice's first clock cell in flat timing (34.6 ps) | slice views and `flat_timing` of the same run |
 | throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst |
 | latency, key to result | at most 26 cycles | 24 | bench run workload |
 | cells | about 114,000 | 116,202 at synthesis (`NUM_DOMAINS` 6) | runs/synthesis_domains.rst |
 | slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
 | die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
-| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% | sign-off `ir`, `make signoff` at d1a5457 |
-| power at TT, workload | none | slice 43.48 mW, top 183.00 mW (179.57 mW of it in the slices and SRAMs) | sign-off `power`, same runs |
-| ECO revision, top: results at 500 ps, keys at 550 ps | slack 0 or more, at most 10% of the top's cells changed | results -166.7 ps (u_slice0), -142.8 ps (u_slice1), +86.3 ps and +179.6 ps; keys -1.8 ps (u_slice0); hold -8.4 ps; one M6 short; 724 of 12,357 cells changed (5.86%): missed | `make eco-top` and `make eco-count` on the second build's top, runs/eco.rst |
-| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, 30 checks, `frozen` among them | `make eco-slice`, `make eco-count`, `signoff run signoff/eamt_slice_eco.toml` on the second build's slice, runs/eco.rst |
-| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.4% (935 of 12,593 cells) | `make signoff` at d1a5457 (`slvt_*` steps) |
+| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% | sign-off `ir`, `make signoff` at e9f10ff |
+| power at TT, workload | none | slice 43.48 mW, top 183.03 mW with the slices (estimates: the SRAMs have typical models only) | sign-off `power`, same runs |
+| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.7% (965 of 12,597 cells) | `make signoff` at e9f10ff (`slvt_*` steps) |
+| scan chains | flushed | slice and top FLUSH PASS; 18 chains, longest 1,691 flops | `scan_flush_*` steps, same run |
+| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +32.3 ps, keys +67.8 ps; SIGNOFF PASS, 28 checks, `frozen` among them, recorded; `--release` SIGNOFF PASS, 29 checks | `make signoff-eco` at 06b2cf7 (`eco_slice`, `eco_slice_signoff`, `eco_count`) |
+| ECO revision, top: keys at 550 ps, results at 500 ps | slack 0 or more, at most 10% of the top's cells changed | keys +11.5 to +16.6 ps; results -7.1 ps (`u_slice0`, the ECO's own extraction), -15.7 ps at sign-off; +42.6, +108.8 and +179.5 ps at the other slices; setup -16.9 ps and 79 slew pins on broadcast stage nets; hold +2.3 ps; 1,105 of 12,597 cells changed (8.77%): SIGNOFF FAIL (27 passed; slack and electrical failed); `--release` SIGNOFF FAIL (28 passed) | `make signoff-eco` at 06b2cf7 (`eco_top`, `eco_top_signoff`, `eco_count`), runs/eco.rst |
+| ECO revision, flat timing | slack 0 or more, insertion and skew as the base | SS setup -25.5 ps, hold +19.9 ps; FF setup +140.6 ps, hold +2.3 ps; insertion 473.2 ps at SS (base 538.2), skew 79.2 ps (base 67.6): FLAT FAIL | `make signoff-eco` at 06b2cf7 (`flat_timing_eco`) |
 | mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
 | RTL coverage | 90% of lines and branches | slice 99.3% and 99.0%, top 99.0% and 98.6% | `signoff run --only coverage`, in CI |
+
+## Hand-off
+
+`make handoff` (the `handoff` step of `make signoff-eco` at 06b2cf7) wrote
+44 views, HANDOFF PASS, with their SHA-256 sums in
+build/handoff/MANIFEST.sha256 (copied to runs/handoff_manifest.txt). For each
+revision (build/handoff/base, build/handoff/eco) and each level (`eamt_slice`,
+`eamt_top`): the GDS (the top's with the slices merged), the LEF abstract,
+Liberty at SS, FF and TT, the gate netlist, SPEF at SS, FF and TT from the
+sign-off run, and the SDC of the `func` and `shift` modes. The ECO
+revision's top views are of a top that does not sign off. doc/integration.rst
+gives what chip integration needs: pin maps and edges of both revisions,
+budgets, clock latency and insertion, power and IR, supplies, scan, resets
+and test mode.
 
 ## What is closed and what is open
 
@@ -60,61 +104,58 @@ Closed: the specification and interface (doc/), the Murphi models of the batch
 rules (`make model`), the reference model and table software (model/), the RTL,
 the self-checking testbench (eleven runs, all passing, with the hand-made
 `reset_reload` case), the constraints of both levels and modes, synthesis, scan
-insertion and stitching, the base revision to SIGNOFF PASS at both levels from a clean checkout
-(floorplan, power grid, clock tree, routing, GDS, the slice's timing views:
-LEF, and Liberty at SS, FF and TT, each written in a session of its own;
-slack, slew, LVS, DRC on the merged GDS, IR drop and gate-level simulation at
-the top) with flat timing through the hierarchy passing at SS and FF, and the
-slice's ECO revision to SIGNOFF PASS. The
-project's own sign-off scripts each have a case that must fail: flat timing
-through the hierarchy with a stage-by-stage report of the clock paths
-(`make flat-timing`), the outline check (`make outline-check`), the R9 supply
-sources (`make power-sources`), the SLVT share (`make vt-share`), the
-four-state reset simulation in Icarus (`make reset-xcheck`, in CI), the scan
-shift simulation (`make scan-flush-slice scan-flush-top`), the changed-instance
-count of the ECO (`make eco-count-bad`) and the hand-off (`make handoff-bad`).
-Coverage and mutants run in CI. The review of the closure changes is in
+insertion and stitching, the base revision to SIGNOFF PASS at both levels from
+a clean checkout, with `--release` passing at both (floorplan, power grid,
+clock tree, routing, GDS, the slice's timing views: LEF, and Liberty at SS, FF
+and TT, each written in a session of its own; slack, slew, LVS, DRC on the
+merged GDS, IR drop and gate-level simulation at the top) with flat timing
+through the hierarchy passing at SS and FF, the slice's ECO revision to
+SIGNOFF PASS, the ECO's changed-instance counts within their allowances at
+both levels, and the hand-off of both revisions. The project's own sign-off
+scripts each have a case that must fail: flat timing through the hierarchy
+with a stage-by-stage report of the clock paths (`make flat-timing`), the
+outline check (`make outline-check`), the R9 supply sources
+(`make power-sources`), the SLVT share (`make vt-share`), the four-state reset
+simulation in Icarus (`make reset-xcheck`, in CI), the scan shift simulation
+(`make scan-flush-slice scan-flush-top`), the changed-instance count of the
+ECO (`make eco-count-bad`) and the hand-off (`make handoff-bad`). Coverage and
+mutants run in CI. The review of the closure changes is in
 doc/design_review.rst (C1 to C8).
 
-Open, each with its figure in signoff/pending or here:
+Open, each with its figure and cause in signoff/pending and runs/eco.rst:
 
-- the top's ECO revision: on the second build's base top it misses on u_slice0's
-  results by 166.7 ps and u_slice1's by 142.8 ps (BUFx4 repeaters driving
-  258 um M7 spans at 338 ps at SS), on u_slice0's keys by 1.8 ps and on hold
-  by 8.4 ps by its own extraction, and its detailed route keeps one M6 short
-  (`net3296` at `u_slice1`'s west edge); 724 of 12,357 cells changed (5.86%
-  against 10%). Its sign-off run ends SIGNOFF FAIL with 26 checks passed
-  (parasitics, frozen, levels, DRC and IR among them) and routing, LVS (the
-  short), slack (results -180.3 ps at SS, hold -8.4 ps at FF at the staging
-  SRAM), electrical (186 slew pins on the span repeaters' inputs) and record
-  failed. Flat timing of the ECO revision (`make flat-timing-eco`) fails:
-  setup -175.4 ps at SS, hold -8.4 ps at FF; its insertion fell from 538.4 to
-  473.8 ps at SS (skew 56.3 ps), since the ECO's whole-level route routed the
-  frozen clock cells' wires again without the strips' settings. A route of only the changed nets over the base's guides, which the
-  base flow's repair after routing uses, left over 60,000 router violations
-  in its first pass and was stopped (runs/eco.rst);
-- the hand-off views of the ECO revision's top (`make handoff` wrote both
-  revisions, 44 views, runs/handoff_manifest.txt) are of a top that does not
-  sign off;
-- release 1.0 and the tag v1.0, which wait for the top's ECO revision.
+- the top's ECO revision: setup -16.9 ps at SS on broadcast stage nets and
+  -15.7 ps on `u_slice0`'s results, 79 pins over the slew limit on the stage
+  nets, and flat timing -25.5 ps at SS, with insertion and skew moved from the
+  base's (473.2 and 79.2 ps against 538.2 and 67.6 ps at SS). The ECO routes
+  the whole level again, which lays the stage nets and the clock legs without
+  the base flow's strip settings; four routes of it were tried, each on its
+  own cause (runs/eco.rst, Where the top's ECO stands), and the method that
+  keeps every unchanged wire (held nets spliced from a DEF session) has not;
+- the `make signoff` run at e9f10ff did not pass its ECO steps: its top ECO
+  was stopped by hand (runs/eco.rst); the ECO figures come from
+  `make signoff-eco` at 06b2cf7 on its base results, not from one
+  `make signoff` run of both revisions.
 
 Weaknesses found and not yet mended:
 
-- the slice's FF view gives the key inputs a hold constraint up to 26.5 ps
-  short of what flat timing needs (`key_addr[7]`: 131.4 ps against 157.9 ps);
-  the top's repair after routing takes the key inputs 28 ps early to cover it,
-  which costs the keys' setup at the ECO budgets; the cause in the view (the
-  derates of its clock path, the slew at its clock pin) is not settled;
+- the slice's views hold no derate, so the slice's 5% OCV is not in them; the
+  top's repair after routing takes the key inputs 28 ps early to cover the
+  short FF hold constraint that this gives, and the hold cells it adds cost
+  the keys' setup at the ECO budgets (the ECO takes 226 of them off again);
+  a build before this one (flows at 1489fa3 and 68a4216, results lost when
+  the machine was replaced) failed flat timing at SS by 3.4 ps on such a
+  path (key2_valid into u_slice2, 242 ps of hold cells);
 - the top's repair after routing routes every net again in each of its up to
   three rounds, and the second and third rounds lost setup that the threshold
   swaps then won back (runs/top_backend.rst, Fourth pass);
 - the top's flow does not repeat exactly at a fixed thread count on this
-  machine: from the same synthesized netlist and slice views, the placed
-  databases of two runs at 8 threads differed;
-- clock insertion through the hierarchy rose with the strips' settings
-  (538.4 ps at SS, skew 75.7 ps, against 455.8 ps and 54.6 ps before them)
-  and stays within its targets; whether the clock legs left M5 in the west
-  strip has not been read from the wires.
+  machine: two clean builds at 8 threads from the same flow files (68a4216
+  and e9f10ff) ended at top setup +17.6 and +24.4 ps at sign-off, and at
+  flat setup -3.4 and +5.9 ps;
+- the ECO's route with held nets (`ECO_ROUTE_MODE=held`) ended in a crash of
+  the detailed router (signal 6), and with the track blockages
+  (`ECO_GAP_BLOCKAGES=1`) it did not converge; both stay as options, unused.
 
 ## Building
 
@@ -131,7 +172,8 @@ Verilog, KLayout and Python 3. `make model` also needs rumur.
 | `make slice-route`, `make slice-final-views` | the slice's clock tree, routing, name and slew steps on the routed database, GDS, final timing and picture; its LEF and Liberty views |
 | `make top-route` | the top's clock tree, routing, GDS and picture with the slice's views |
 | `make top-result-route` | the ECO result-route estimate on the placed top; `RESULT_ROUTE_START=6_final` takes the routed top |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt (about three hours at 8 threads) |
+| `make signoff-eco` | the ECO revision's steps of `make signoff` again (both levels' ECO scripts, their recorded sign-off runs, the changed-cell count, flat timing of the ECO revision and the hand-off) on the base results of the last `make signoff`, with a summary in build/signoff/summary_eco.txt |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF per corner and SDC of the func and shift modes of both levels of both revisions into build/handoff/base and build/handoff/eco, with their checksums; `make handoff-bad` shows it failing without a revision's results |
 | `make eco-slice`, `make eco-top`, `make eco-count`, `make eco-signoff`, `make flat-timing-eco` | the ECO revision: each level's script on a copy of its routed database in build/eco/, the changed-instance count against 2% and 10% (`make eco-count-bad` shows it failing), sign-off of both levels' ECO configurations, and flat timing of that revision |
 | `make flat-timing`, `make outline-check`, `make power-sources` | own checks on the sign-off runs' results; each has a `-bad` target that shows it failing on a bad input |
