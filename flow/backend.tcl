@@ -254,3 +254,41 @@ proc tidy_port_names {} {
   }
   return $count
 }
+
+# The detailed route after the top's repair and threshold swaps, tried again
+# when the router stops on a pin without access point (DRT-1231): the wires
+# of the nets that its message names are taken out and the route runs again,
+# at most three times. The clean `make signoff` at 105ee5b stopped on such a
+# pin in the route after the stronger-driver swaps (a flop's scan enable
+# beside a resized driver). Any other error, or a message that names no net
+# of the block, stops the script.
+proc route_retrying {arguments} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+      error $message
+    }
+    set cleared 0
+    foreach word [regexp -all -inline {[^\s()]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      error "detailed route stopped and no net of its message was found: $message"
+    }
+    utl::warn FLW 996 "detailed route stopped on a pin without access, attempt $attempt: wires of $cleared nets taken out"
+  }
+  error "detailed route did not finish in three attempts"
+}

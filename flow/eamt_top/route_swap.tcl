@@ -194,7 +194,7 @@ if {[dict size $upsized]} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/5_2_route_swap_congestion.rpt
   utl::info FLW 990 "[dict size $upsized] drivers made stronger, [dict size $nets] nets routed again"
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_swap_drc.rpt
+  route_retrying [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_swap_drc.rpt]
   # written before extraction, which drops the router's patches
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   define_process_corner -ext_model_index 0 X
