@@ -382,6 +382,200 @@ proc wire_near_boxes {net bins bin} {
 }
 set ::scratch_block 0
 
+# Keep-out boxes at the held nets' line ends. The detailed router checks a
+# new wire's spacing against a held (special) shape, but not the end-of-line,
+# end-of-line keep-out and corner rules whose edge is the held shape's own:
+# make signoff-eco at 105ee5b routed clean in the scratch block, and
+# sign-off's routing check then found 16 M3 corner, end-of-line keep-out and
+# end-of-line spacing violations between new wires and held line ends beside
+# the result buses' output buffers (runs/eco.rst). Each line end of a held
+# net on M3 to M5 (the merged shape's end: a box end that no other box of the
+# same net continues) that lies in a guide of a net to be routed gets a box
+# of its net's own that reaches as far as those rules of the technology LEF
+# do, so that the router, keeping its ordinary spacing to the box, keeps
+# the rules' distance from the line end:
+#   M3 (width 18 nm, spacing 18): ENDTOEND 31 nm and convex corner spacing
+#      20 nm. The box reaches 13 nm beyond the end (31 less the spacing) and
+#      2 nm to each side, so that no wire on a neighbouring track (18 nm
+#      away) ends diagonally within 8.7 nm of it;
+#   M4, M5 (width 24 nm, spacing 24): EOLKEEPOUT 0.025 EXTENSION 0.048
+#      0.02425 0.048 CORNERONLY, which keeps a neighbouring track (24 nm
+#      away) clear from 48 nm behind the end to 48 nm beyond it, and corner
+#      spacing 40 nm. The box spans that length and 1 nm to each side.
+# The boxes stand only in the scratch block, which is not written back: the
+# ECO database gets the routed nets' wires alone (splice_wires). A box that
+# would overlap a shape of another held net on its layer is left out, and so
+# is one within 0.5 um of a macro (the slices' and SRAMs' pins lie on M4 to
+# M6 at their edges) or of the die's edge (the level's pins), where it could
+# take a routed net's only way onto its pin.
+# Returns the number of boxes made.
+proc held_end_keepouts {held} {
+  set block [ord::get_db_block]
+  set nm [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+  # layer: {behind beyond side}, in nm
+  set reach [dict create M3 {0 13 2} M4 {48 48 1} M5 {48 48 1}]
+  set bin [expr {[$block getDbUnitsPerMicron] * 5}]
+  # guides of the nets to be routed, by layer and tile
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $reach $layer]} continue
+      set box [$guide getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+          dict lappend guides $layer,$i,$j $rect
+        }
+      }
+    }
+  }
+  # macros and the die's edge, 0.5 um wide
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set fences {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend fences [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set die [$block getDieArea]
+  set inner [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+    [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+  # the held nets' metal boxes on those layers, by net and by tile
+  set shapes [dict create]
+  set tiles [dict create]
+  foreach net $held {
+    set id [$net getId]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set boxes {}
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] x y
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} continue
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        foreach item $boxes {
+          lassign $item layer x1 y1 x2 y2
+          if {![dict exists $reach $layer]} continue
+          dict lappend shapes $id,$layer [lrange $item 1 end]
+          for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+              dict lappend tiles $layer,$i,$j [list $id $x1 $y1 $x2 $y2]
+            }
+          }
+        }
+      }
+    }
+  }
+  set made 0
+  set skipped 0
+  foreach net $held {
+    set id [$net getId]
+    set swire ""
+    foreach layer [dict keys $reach] {
+      if {![dict exists $shapes $id,$layer]} continue
+      lassign [dict get $reach $layer] behind beyond side
+      set behind [expr {round($behind * $nm)}]
+      set beyond [expr {round($beyond * $nm)}]
+      set side [expr {round($side * $nm)}]
+      set own [dict get $shapes $id,$layer]
+      foreach box $own {
+        lassign $box x1 y1 x2 y2
+        if {min($x2 - $x1, $y2 - $y1) >= round(25 * $nm)} continue
+        set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+        # each end: a point just beyond its middle, and the keep-out box
+        if {$horizontal} {
+          set ym [expr {($y1 + $y2) / 2}]
+          set ends [list [list [expr {$x1 - 1}] $ym \
+              [list [expr {$x1 - $beyond}] [expr {$y1 - $side}] [expr {$x1 + $behind}] [expr {$y2 + $side}]]] \
+            [list [expr {$x2 + 1}] $ym \
+              [list [expr {$x2 - $behind}] [expr {$y1 - $side}] [expr {$x2 + $beyond}] [expr {$y2 + $side}]]]]
+        } else {
+          set xm [expr {($x1 + $x2) / 2}]
+          set ends [list [list $xm [expr {$y1 - 1}] \
+              [list [expr {$x1 - $side}] [expr {$y1 - $beyond}] [expr {$x2 + $side}] [expr {$y1 + $behind}]]] \
+            [list $xm [expr {$y2 + 1}] \
+              [list [expr {$x1 - $side}] [expr {$y2 - $behind}] [expr {$x2 + $side}] [expr {$y2 + $beyond}]]]]
+        }
+        foreach end $ends {
+          lassign $end px py keep
+          # not a line end where another box of the net goes on
+          set inside 0
+          foreach other $own {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$px >= $ox1 && $px <= $ox2 && $py >= $oy1 && $py <= $oy2} {
+              set inside 1
+              break
+            }
+          }
+          if {$inside} continue
+          lassign $keep kx1 ky1 kx2 ky2
+          set tile $layer,[expr {$px / $bin}],[expr {$py / $bin}]
+          # only where a net is to be routed on the layer
+          set routed 0
+          if {[dict exists $guides $tile]} {
+            foreach rect [dict get $guides $tile] {
+              lassign $rect gx1 gy1 gx2 gy2
+              if {$kx1 <= $gx2 && $kx2 >= $gx1 && $ky1 <= $gy2 && $ky2 >= $gy1} {
+                set routed 1
+                break
+              }
+            }
+          }
+          if {!$routed} continue
+          # nor near a macro or the die's edge
+          lassign $inner ix1 iy1 ix2 iy2
+          if {$kx1 < $ix1 || $ky1 < $iy1 || $kx2 > $ix2 || $ky2 > $iy2} continue
+          set fenced 0
+          foreach fence $fences {
+            lassign $fence fx1 fy1 fx2 fy2
+            if {$kx1 < $fx2 && $kx2 > $fx1 && $ky1 < $fy2 && $ky2 > $fy1} {
+              set fenced 1
+              break
+            }
+          }
+          if {$fenced} continue
+          # nor over another held net's shape
+          set clash 0
+          for {set i [expr {$kx1 / $bin}]} {!$clash && $i <= $kx2 / $bin} {incr i} {
+            for {set j [expr {$ky1 / $bin}]} {!$clash && $j <= $ky2 / $bin} {incr j} {
+              if {![dict exists $tiles $layer,$i,$j]} continue
+              foreach other [dict get $tiles $layer,$i,$j] {
+                lassign $other oid ox1 oy1 ox2 oy2
+                if {$oid != $id && $kx1 < $ox2 && $kx2 > $ox1 && $ky1 < $oy2 && $ky2 > $oy1} {
+                  set clash 1
+                  break
+                }
+              }
+            }
+          }
+          if {$clash} {
+            incr skipped
+            continue
+          }
+          if {$swire eq ""} {
+            set swire [lindex [$net getSWires] 0]
+          }
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $kx1 $ky1 $kx2 $ky2 NONE
+          incr made
+        }
+      }
+    }
+  }
+  utl::info FLW 997 "$made keep-out boxes at held line ends in the guides of the nets to be routed, $skipped left out over other held nets"
+  return $made
+}
+
 # A held net named in a violation that the routers cannot mend alone (a
 # held wire over the pin of a new cell) is let go in the scratch block: its
 # special shapes go, and it is routed with the changed nets. Call it between

@@ -74,7 +74,7 @@ ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt
 	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl finish.tcl eamt_top/eco.tcl)
 eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)
-eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held ECO_GAP_BLOCKAGES=1 ECO_SLICE_LEF=$(abspath $(ECO_SLICE)/final_views)/eamt_slice.lef \
+eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held ECO_GAP_BLOCKAGES=1 ECO_HELD_KEEPOUT=1 ECO_SLICE_LEF=$(abspath $(ECO_SLICE)/final_views)/eamt_slice.lef \
 	ECO_SDC=constraints/eamt_top_eco.sdc \
 	ECO_LIBRARIES='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(abspath $(ECO_SLICE)/final_views)/eamt_slice_%CORNER%.lib' $(2))
 

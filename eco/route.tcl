@@ -248,6 +248,13 @@ foreach span $spans {
   }
 }
 
+# With ECO_HELD_KEEPOUT=1 the held nets' line ends in the new nets' guides
+# get keep-out boxes (held_end_keepouts, eco/common.tcl), which the
+# detailed router respects with its ordinary spacing.
+if {$route_mode eq "held" && [info exists ::env(ECO_HELD_KEEPOUT)] && $::env(ECO_HELD_KEEPOUT) eq "1"} {
+  held_end_keepouts $held
+}
+
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
   # written with the nets still held and the track blockages in place
   write_db $results/eco_global_route.odb
