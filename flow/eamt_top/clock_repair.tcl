@@ -406,12 +406,6 @@ foreach scene {SS FF} {
   report_clock_skew -hold -scenes $scene -digits 1
 }
 
-# The key inputs are repaired with their maximum input delay 25 ps late, as
-# in the repair after routing (route_repair.tcl gives the reason: the slice's
-# views hold no derate), so that their hold cells leave that much setup.
-set_input_delay {*}$::core -max [expr {450 + 25}] \
-  [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
-
 # The scan chains run between registers of different gated branches, and
 # their hold repair needs more buffers than the stock cap of 20% allows.
 repair_timing_helper -max_buffer_percent 60

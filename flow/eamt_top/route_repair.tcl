@@ -60,20 +60,6 @@ proc repair_round {round} {
   } else {
     repair_design -slew_margin 20 -cap_margin 10 -verbose
   }
-  # The slice's views hold no derate, so at SS the top reads a key input's
-  # setup inside the slice too early: the capture clock inside the slice
-  # (218 to 253 ps behind its clock pin in flat timing at SS) loses 5% with
-  # the early derate and the path from the key pin to its register gains 5%
-  # with the late one, which the views leave out. Flat timing at SS then
-  # missed by 0.8 ps on key2_valid into u_slice2 in the clean build at
-  # 34edc8b (242 ps of hold cells on it) and by 3.4 ps on the same kind of
-  # path at 68a4216, where the top's own analysis had setup to spare. The key
-  # inputs are therefore repaired, for setup and for hold, with their maximum
-  # input delay 25 ps late (the derate of a 250 ps clock path and a 100 ps
-  # data path, and a little more), so that the hold repair stops short of
-  # that margin; the SDC is read again below.
-  set key_inputs [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
-  set_input_delay {*}$::core -max [expr {450 + 25}] $key_inputs
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
@@ -90,6 +76,7 @@ proc repair_round {round} {
   # settled. The key inputs are therefore repaired with their minimum input
   # delay 28 ps early (the 26.5 ps and a little more), and the SDC is then
   # read again.
+  set key_inputs [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
   set_input_delay {*}$::core -min -28 $key_inputs
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
   # at the global level, where the SDC and the sign-off helpers it reads
