@@ -704,3 +704,45 @@ flow without running sign-off's checks in it, which the project does not do;
 widening the held shapes by the rules' reach (20 nm on M3) before routing,
 so that the router keeps the new wires that far from them, is the next
 attempt.
+
+Keep-out boxes at the held line ends
+------------------------------------
+
+The attempt that the last section names as next, in the form that the
+technology LEF's rules give (5778f00, ``held_end_keepouts`` in
+eco/common.tcl, ``ECO_HELD_KEEPOUT=1`` for the top): after the global
+route, each line end of a held net on M3 to M5 that lies in a guide of a
+net to be routed gets a box of the held net's own, in the scratch block
+only, so that the router's ordinary spacing to the box keeps the rules'
+distance from the line end. On M3 (width and spacing 18 nm, ENDTOEND
+31 nm, convex corner spacing 20 nm) the box reaches 13 nm beyond the end
+and 2 nm to each side; on M4 and M5 (width and spacing 24 nm, EOLKEEPOUT
+with 48 nm behind and beyond the end and 24.25 nm to the side, corner
+spacing 40 nm) it spans 48 nm behind to 48 nm beyond the end and 1 nm to
+each side. Boxes over another held net's shape, within 0.5 um of a macro or
+of the die's edge are left out. M2 is left out, where such boxes could take
+the access of a new cell's pins.
+
+Trial on the flow scripts' example design (``gcd`` on ASAP7, in a scratch
+folder, routed by its own flow, every eighth signal net routed again with
+the rest held, 4 threads): 797 boxes at 4,438 held shapes, routed to 0
+violations in six iterations, as without the boxes; that shows only that
+the boxes are made and routed around, since no sign-off check was run on
+it.
+
+``make signoff`` at 851db25 (runs/top_backend.rst, ``make signoff`` at
+851db25), whose ECO steps ran the scripts of 5778f00 and later, unchanged
+since: the slice's ECO changed 0 of 28,974 cells (results +34.3 ps, keys
++67.8 ps by the ECO script's report), SIGNOFF PASS with 28 checks. The top's
+ECO, on a base whose keys read -22.1 to -88.0 ps at the ECO budgets, took
+290 key hold cells out (wires of 283 nets on them taken out), added 883
+cells and changed 1,173 of 12,671 cells (9.26%, against 10%). In the
+scratch block 12,637 nets were held with 228,226 shapes, 864 result spans
+got guides of their own, 625 M7 tracks were blocked and 2,299 keep-out
+boxes were made, none left out. The detailed route stood at 6,184, 1,080,
+182, 38 and 13 violations after its first five iterations (the fifth took
+about 45 minutes, most of it on one thread) and was still running in its
+sixth when this record was written, and was then stopped. Its sign-off,
+the changed-cell count, flat timing and the hand-off of this build were not
+reached, so whether the boxes mend the sign-off's routing and DRC misses is
+not known.

@@ -657,3 +657,76 @@ failed as not run (17 of 20). The same step passed in the runs at e9f10ff
 and 34edc8b from the same flow files. The base flow's detailed routes after
 repair and swaps have no retry on DRT-1231, which the ECO's routes have
 (``route_details``, eco/common.tcl); that stands as an open weakness.
+
+A setup margin on the key inputs, tried and taken out
+-----------------------------------------------------
+
+The flat misses at SS of the clean builds at 68a4216 (-3.4 ps) and 34edc8b
+(-0.8 ps) lie on key inputs whose hold cells the top adds for FF; the
+slice's views hold no derate, so the top reads those paths' setup inside
+the slice early. 7084daa repaired the key inputs with their maximum input
+delay 25 ps late, after the tree and after routing, so that the hold repair
+would stop 25 ps short of setup. In a clean clone of 7084daa at 8 threads
+the repair after the tree (``4_1_cts.log``) ended with hold at -87.6 ps on
+``u_slice3/key_tag[6]`` and the warning RSZ-0064 (unable to repair all hold
+checks within margin), setup +13.2 ps as read with the margin in place.
+With the margin taken out again
+(851db25), the same step on the same placement ended at hold +5.0 ps and
+setup +35.0 ps. The key paths' window between FF hold and SS setup has no
+room for such a margin after the tree; the 7084daa run was stopped in the
+top's detailed route. 851db25 keeps its other change: the detailed routes
+after the top's repair and threshold swaps (``route_repair.tcl``,
+``route_swap.tcl``) go again on DRT-1231 (``route_retrying``,
+flow/backend.tcl), with the wires of the nets that the message names taken
+out. No run so far has needed the retry, so whether it mends the stop seen
+at 105ee5b is not known.
+
+``make signoff`` at 851db25
+---------------------------
+
+A fresh clone of 7084daa with an empty build folder, ``make signoff`` at 8
+threads, moved to 5778f00 (a change in eco/ only) during the slice's route,
+stopped in the top's route for the reason of the section above, moved to
+851db25 and started again in the same folder: the slice's stages kept their
+results, since the content of their inputs is the same at 7084daa and
+851db25 (``slice_route`` PASS in 1 s), and the top ran again from its tree.
+The slice's route had taken 5,234 s beside a second build at 6 threads that
+was then stopped. Its sign-off runs wrote their figures with ``--record``
+(runs/signoff.csv). The top's repair after routing in this run:
+
+.. code-block:: text
+
+   detailed route:        setup 37.1 ps, hold -1.0 ps, 20 slew violations
+   repair round 1:        486 cells: setup 14.9 ps, hold 4.8 ps, 20 slew violations
+   repair round 2:        188 cells: setup 18.2 ps, hold 5.3 ps, 43 slew violations
+   repair round 3:        47 cells: setup 17.9 ps, hold 5.3 ps, 8 slew violations
+   threshold swaps:       setup 18.1 ps, hold 5.3 ps, 6 slew violations
+   stronger drivers:      3 drivers, 6 nets routed again: setup 18.1 ps, hold 5.3 ps, 0 slew violations
+
+Sign-off figures: slice setup +32.3 ps at SS, hold +2.1 ps at FF, 43.48 mW,
+SIGNOFF PASS (27 passed), as in the e9f10ff and 34edc8b runs; top setup
++18.1 ps at SS, hold +5.3 ps at FF, IR drop 1.51%, 183.01 mW, 977 of 12,671
+cells SLVT (7.7%), SIGNOFF PASS (28 passed). The top's route took 4,972 s.
+Flat timing of the base failed at SS by 2.1 ps, on the same kind of path as
+at 68a4216 and 34edc8b, and passed at FF:
+
+.. code-block:: text
+
+   key1_valid (input delay 450 ps on a 528.3 ps clock reference)
+   hold4819 HB4xp67 103.4, hold4218 BUFx2 36.7, hold4000 HB4xp67 107.0, input364 BUFx4 51.7
+   u_slice1/input167 ... u_slice1/u_key_stage/slot[145] D: arrival 1435.7, required 1433.6 (capture clock 476.2 ps), slack -2.1 ps
+
+   SS  setup_wns_ps = -2.1   hold_wns_ps = 19.9  insertion_max_ps = 519.8  insertion_mean_ps = 494.0  skew_ps = 55.7
+   FF  setup_wns_ps = 271.2  hold_wns_ps = 4.0   insertion_max_ps = 395.6  insertion_mean_ps = 373.7  skew_ps = 49.1
+
+Three of the five clean builds recorded here missed at SS on a key input
+into one slice's key stage (68a4216 -3.4 ps, 34edc8b -0.8 ps and this one
+-2.1 ps, the last two on ``keyN_valid`` into ``u_key_stage/slot[145]``);
+d1a5457 and e9f10ff passed at +19.6 and +5.9 ps. The hold cells stand at the top, ahead of the slice's
+pin, so they delay every register behind the pin: the hold that they
+serve is a register behind ``key_valid`` other than ``slot[145]`` (the flat
+reports list only the worst paths, so which one was not read), and
+``slot[145]``, whose clock is early, pays for them in setup. The top cannot
+put them on one branch only; the slice can, by repairing its own key
+inputs' hold against its budget, so that the top needs no hold cells on
+them. That change rebuilds every level and has not been made.

@@ -24,7 +24,8 @@ sixth iteration; a scratch run of the same scripts traced its shorts to a
 guide across `u_slice2`), and the four steps after it were not run
 (runs/eco.rst).
 
-Signed off (SIGNOFF PASS, recorded with `--record` in runs/signoff.csv):
+Signed off (SIGNOFF PASS, recorded with `--record` in runs/signoff.csv as
+tagged at v1.0):
 
 - the base revision, both levels: `eamt_slice` (27 checks) and `eamt_top`
   (28 checks), with flat timing through the hierarchy passing at SS and FF;
@@ -70,12 +71,34 @@ of e9f10ff):
 | ddb525e (12 threads) | SIGNOFF FAIL, 26 passed: `lvs`, `parasitics`, `slack` passed; 1,460 neighbouring nets let go left 30 rule violations (`routing`), 17 (`drc`) and 38 slew pins on stage nets (`electrical`) | FLAT FAIL, SS setup -9.6 ps, insertion 523.0 ps |
 | 6390f06 (12 threads) | not finished: its detailed route stood at 13 violations after its sixth iteration when the run was stopped | not run |
 
-6390f06, the scripts in this checkout, keeps ddb525e's mending of the key
-nets and holds the neighbours again as 105ee5b did; no sign-off run of it has
-ended. The slice's ECO gave SIGNOFF PASS in each run (28 checks; 0 cells
-changed), and `--release` SIGNOFF PASS (29 checks) on 105ee5b's and
-6390f06's slice results. The top's ECO changed 1,105 of 12,597 cells
-(8.77%) in each run.
+6390f06 keeps ddb525e's mending of the key nets and holds the neighbours
+again as 105ee5b did. 5778f00 adds keep-out boxes at the held nets' line
+ends on M3 to M5 inside the new nets' guides, sized by the technology LEF's
+end-of-line and corner rules, so that the router keeps new wires that far
+from held line ends (runs/eco.rst, Keep-out boxes at the held line ends).
+The slice's ECO gave SIGNOFF PASS in each run (28 checks; 0 cells changed),
+and `--release` SIGNOFF PASS (29 checks) on 105ee5b's and 6390f06's slice
+results. The top's ECO changed 1,105 of 12,597 cells (8.77%) in each run on
+release 1.0's base.
+
+A clean `make signoff` at 851db25 (8 threads; its ECO steps run the
+scripts of 5778f00, unchanged since) rebuilt both levels, with these results
+(runs/top_backend.rst, ``make signoff`` at 851db25; runs/signoff.csv now
+holds its recorded rows, and v1.0's copy of that file those of release
+1.0):
+
+| step | result |
+|---|---|
+| `slice_signoff` | SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps, 43.48 mW |
+| `top_signoff` | SIGNOFF PASS, 28 passed: setup +18.1 ps, hold +5.3 ps, 183.01 mW, IR drop 1.51%, 977 of 12,671 cells SLVT (7.7%) |
+| `flat_timing` | FLAT FAIL: SS setup -2.1 ps (`key1_valid` into `u_slice1/u_key_stage/slot[145]`, behind 247 ps of hold cells at the top), hold +19.9 ps, insertion at most 519.8 ps, skew 55.7 ps; FF setup +271.2 ps, hold +4.0 ps |
+| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; SIGNOFF PASS, 28 passed |
+| `eco_top` | 1,173 of 12,671 cells changed (9.26%: 883 added, 290 key hold cells taken out); 2,299 keep-out boxes; detailed route at 6,184, 1,080, 182, 38 and 13 violations after five iterations, still running in its sixth when the run was stopped |
+| `eco_top_signoff`, `eco_count`, `flat_timing_eco`, `handoff` | not reached |
+| outline, SLVT share, reset, scan flush at both levels | passed |
+
+So whether the keep-out boxes mend the top ECO's routing and DRC misses is
+not yet known.
 
 ## Targets and results
 
@@ -157,13 +180,19 @@ Open, each with its figure and cause in signoff/pending and runs/eco.rst:
   base has them: slack and slew passed at 105ee5b and flat timing's
   insertion and skew equalled the base's, but routing and DRC fail on M3
   corner and end-of-line violations between new and held wires (16 and 7 at
-  105ee5b) that the router does not see. The scripts in this checkout
-  (6390f06) have no finished sign-off run;
+  105ee5b) that the router does not see. The keep-out boxes of 5778f00,
+  the attempt against that cause, have no finished sign-off run: at
+  851db25 the top ECO's detailed route stood at 13 violations after five
+  iterations when the run was stopped;
 - no single `make signoff` run has passed both revisions: at e9f10ff its top
   ECO was stopped by hand, at 34edc8b 18 of 20 steps passed (flat timing of
-  the base -0.8 ps and of the ECO -23.2 ps at SS), and at 105ee5b the top's
+  the base -0.8 ps and of the ECO -23.2 ps at SS), at 105ee5b the top's
   route stopped with DRT-1231 (runs/top_backend.rst, Two more clean-checkout
-  runs).
+  runs), and at 851db25 the base's flat timing missed by 2.1 ps at SS and
+  the top's ECO did not finish (section above);
+- flat timing of the base revision in a fresh build: it passed in release
+  1.0's build (+5.9 ps at SS) and missed in three of five clean builds on a
+  key input behind the top's hold cells (weaknesses below).
 
 Weaknesses found and not yet mended:
 
@@ -190,8 +219,19 @@ Weaknesses found and not yet mended:
   in the ECO database's own session, the detailed router crashed (signal 6
   twice, signal 11 once);
 - the base flow's detailed routes after the top's repair and threshold swaps
-  have no retry on DRT-1231 (a pin without access point), which stopped the
-  clean `make signoff` at 105ee5b; the ECO's routes have one.
+  stopped once on DRT-1231 (a pin without access point), in the clean
+  `make signoff` at 105ee5b; since 851db25 they go again with the wires of
+  the named nets taken out (`route_retrying`, flow/backend.tcl), but no run
+  has needed that yet, so whether it mends the stop is not known;
+- the key inputs' hold cells stand at the top, ahead of the slices' pins,
+  and delay every register behind a pin: three of five clean builds missed
+  flat timing at SS by 0.8 to 3.4 ps on such a path (at 851db25, `key1_valid`
+  into `u_slice1/u_key_stage/slot[145]`, -2.1 ps). A 25 ps setup margin on
+  the key inputs in the top's repair (7084daa) left hold at -87.6 ps after
+  the tree and was taken out (runs/top_backend.rst, A setup margin on the
+  key inputs); the slice repairing its own key inputs' hold against its
+  budget, so that the top adds none, is the untried mend, and rebuilds every
+  level.
 
 ## Building
 
