@@ -522,13 +522,13 @@ the die.
      -
      - 209.736 x 574.56
      - top_backend.rst
-   * - ``make signoff`` at 851db25 in the same folder (8 threads; ECO scripts of 5778f00): slice and top SIGNOFF PASS (27 and 28 passed); flat timing of the base FAIL (-2.1 ps at SS, key1_valid into u_slice1's slot[145]); slice ECO SIGNOFF PASS (28 passed, 0 cells changed); top ECO (1,173 of 12,671 cells changed, 2,299 keep-out boxes) at 13 route violations after five iterations when the run was stopped
+   * - ``make signoff`` at 851db25 in the same folder (8 threads; ECO scripts of 5778f00): slice and top SIGNOFF PASS (27 and 28 passed); flat timing of the base FAIL (-2.1 ps at SS, key1_valid into u_slice1's slot[145]); slice ECO SIGNOFF PASS (28 passed, 0 cells changed); top ECO (1,173 of 12,671 cells changed, 2,299 keep-out boxes) routed to 0 violations after ten iterations, stopped before its sign-off
      - both
      - GDS of the base, sign-off runs, own checks; ECO route
      - +18.1 (top), -2.1 (flat)
      -
      - +5.3 (FF)
-     - 13 (ECO route, unfinished)
+     - 0 (ECO router)
      -
      - 209.736 x 574.56
      - top_backend.rst, eco.rst

@@ -739,10 +739,11 @@ ECO, on a base whose keys read -22.1 to -88.0 ps at the ECO budgets, took
 cells and changed 1,173 of 12,671 cells (9.26%, against 10%). In the
 scratch block 12,637 nets were held with 228,226 shapes, 864 result spans
 got guides of their own, 625 M7 tracks were blocked and 2,299 keep-out
-boxes were made, none left out. The detailed route stood at 6,184, 1,080,
-182, 38 and 13 violations after its first five iterations (the fifth took
-about 45 minutes, most of it on one thread) and was still running in its
-sixth when this record was written, and was then stopped. Its sign-off,
+boxes were made, none left out. The detailed route ended with 0 violations
+after ten iterations (6,184, 1,080, 182, 38, 13, 12, 10, 10, 1, 0; about 80
+minutes, the fifth iteration alone about 45, most of it on one thread), and
+the wires of 1,746 routed nets were spliced into the ECO database; the run
+was stopped in the fill and database step after it. Its sign-off,
 the changed-cell count, flat timing and the hand-off of this build were not
 reached, so whether the boxes mend the sign-off's routing and DRC misses is
 not known.

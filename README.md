@@ -93,7 +93,7 @@ holds its recorded rows, and v1.0's copy of that file those of release
 | `top_signoff` | SIGNOFF PASS, 28 passed: setup +18.1 ps, hold +5.3 ps, 183.01 mW, IR drop 1.51%, 977 of 12,671 cells SLVT (7.7%) |
 | `flat_timing` | FLAT FAIL: SS setup -2.1 ps (`key1_valid` into `u_slice1/u_key_stage/slot[145]`, behind 247 ps of hold cells at the top), hold +19.9 ps, insertion at most 519.8 ps, skew 55.7 ps; FF setup +271.2 ps, hold +4.0 ps |
 | `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; SIGNOFF PASS, 28 passed |
-| `eco_top` | 1,173 of 12,671 cells changed (9.26%: 883 added, 290 key hold cells taken out); 2,299 keep-out boxes; detailed route at 6,184, 1,080, 182, 38 and 13 violations after five iterations, still running in its sixth when the run was stopped |
+| `eco_top` | 1,173 of 12,671 cells changed (9.26%: 883 added, 290 key hold cells taken out); 2,299 keep-out boxes; detailed route to 0 violations after ten iterations (6,184, 1,080, 182, 38, 13, 12, 10, 10, 1, 0), wires of 1,746 nets spliced back; stopped in its fill and database step |
 | `eco_top_signoff`, `eco_count`, `flat_timing_eco`, `handoff` | not reached |
 | outline, SLVT share, reset, scan flush at both levels | passed |
 
@@ -182,8 +182,9 @@ Open, each with its figure and cause in signoff/pending and runs/eco.rst:
   corner and end-of-line violations between new and held wires (16 and 7 at
   105ee5b) that the router does not see. The keep-out boxes of 5778f00,
   the attempt against that cause, have no finished sign-off run: at
-  851db25 the top ECO's detailed route stood at 13 violations after five
-  iterations when the run was stopped;
+  851db25 the top ECO's detailed route ended with 0 violations after ten
+  iterations, and the run was stopped before its sign-off (as at 105ee5b,
+  the router's own count says nothing of these rules);
 - no single `make signoff` run has passed both revisions: at e9f10ff its top
   ECO was stopped by hand, at 34edc8b 18 of 20 steps passed (flat timing of
   the base -0.8 ps and of the ECO -23.2 ps at SS), at 105ee5b the top's
