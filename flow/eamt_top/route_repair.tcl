@@ -73,12 +73,25 @@ proc repair_round {round} {
   # the slice's clock pin (capture clock 200.4 ps, data 48.7 ps, hold 6.2 ps
   # inside the slice): the view is 26.5 ps short, which the derates of its
   # clock path and the slew at its clock pin may explain; this is not
-  # settled. The key inputs are therefore repaired with their minimum input
-  # delay 28 ps early (the 26.5 ps and a little more), and the SDC is then
-  # read again.
-  set key_inputs [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
-  set_input_delay {*}$::core -min -28 $key_inputs
+  # settled. The captures inside the slices are therefore repaired with 28 ps
+  # more hold uncertainty at the slices' clock pins (the 26.5 ps and a little
+  # more), and the SDC is then read again.
+  # Until 851db25 the key inputs' minimum input delay was set 28 ps early
+  # instead. That shifted the top's own captures of the keys too: on the
+  # clean make signoff at 851db25, key1_valid's port buffer also drives
+  # u_counters/_08310_ into u_counters/slice[1].event_tap[0], whose hold at
+  # FF was 2.1 ps short of the 5 ps margin only by those 28 ps, so this
+  # repair put HB4xp67 hold4819 ahead of the port buffer, where it delays
+  # u_slice1's key_valid as well. Sign-off read 97.1 ps of hold slack at FF
+  # on that slice pin and 63.7 ps on the counter, and flat timing missed SS
+  # setup by 2.1 ps on the same input (runs/top_backend.rst).
+  set slice_clocks [get_pins u_slice*/clk]
+  if {[llength $slice_clocks] != 4} {
+    error "expected the clock pins of four slices, found [llength $slice_clocks]"
+  }
+  set_clock_uncertainty -hold [expr {8 + 28}] $slice_clocks
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+  unset_clock_uncertainty -hold $slice_clocks
   # at the global level, where the SDC and the sign-off helpers it reads
   # keep their variables
   uplevel #0 {
