@@ -17,10 +17,12 @@ orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(3),$(DONT_USE))' $(2)
 
 # a stage runs again only when the content of its inputs changes. Its stamp
-# holds a hash of them and is rewritten only when that hash changes.
+# holds a hash of their checksums, with their names taken relative to the
+# checkout, so that a build folder copied to another checkout of the same
+# commit stays up to date, and is rewritten only when that hash changes.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
