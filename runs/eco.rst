@@ -747,3 +747,51 @@ was stopped in the fill and database step after it. Its sign-off,
 the changed-cell count, flat timing and the hand-off of this build were not
 reached, so whether the boxes mend the sign-off's routing and DRC misses is
 not known.
+
+``make signoff-eco`` at 851db25 with the keep-out boxes
+-------------------------------------------------------
+
+The same clone, ``make signoff-eco`` at 8 threads on its base results: the
+top's ECO database of the run above was complete (fill, database, netlist
+and parasitics written before the stop), so its step only wrote the GDS
+(``eco_top`` PASS in 37 s), and the sign-off runs, the count, flat timing
+and the hand-off then ran. Results:
+
+.. code-block:: text
+
+   eco_slice_signoff   SIGNOFF PASS, 28 passed
+   eco_top_signoff     SIGNOFF FAIL, 26 passed; failed: drc, slack; open: routing
+     drc       3 of 4: no marker; fails only since nothing fails under the pending row eamt_top-eco:drc
+     routing   5 of 8, open under its pending row: 4 corner-spacing markers
+               M2  eco_repeater_842_in and net1020 at 202.020 427.887 um
+               M2  net706 and u_counters/net4947 at 7.502 431.595 um
+               M3  eco_repeater_791_in and net1003 at 199.179 433.519 um
+               M4  eco_repeater_814_in and net1124 at 201.178 431.796 um
+     slack     setup -8.5 ps at SS, key3_valid to u_counters/slice[3].event_tap[0] D, 1 of 6,609 endpoints; hold +5.3 ps
+     electrical, lvs, frozen, equiv, parasitics and the other 21 checks passed; 185.52 mW
+   eco_count           slice 0 of 28,974 cells; top 1,173 of 12,671 (9.26%: 883 added, 290 removed)
+   flat_timing_eco     FLAT FAIL at SS: setup -6.5 ps on the same path, hold +19.9 ps,
+                       insertion at most 519.8 ps, skew 55.7 ps (base: 519.8 and 55.7); FF passed
+   handoff             HANDOFF PASS
+
+The keep-out boxes mended the DRC markers (7 M3.S.6 at 105ee5b, none
+here) and took the routing markers from 16 to 4. The 4 left are
+corner-to-corner spacing (20 nm on M2 and M3) between a line end and
+another on a neighbouring track, diagonal to it: the M3 box reaches only
+2 nm to each side, since a box that covered the next track would close
+that track to every new wire that passes the held end, and M2 and M4 get
+no corner box at all. Three lie in the 3 um beside ``u_slice0``'s result
+repeaters at the north edge, one between a key net and a counter net at the
+west edge.
+
+The setup miss is new: the path runs through ``hold4945`` (HB4xp67, 76.5 ps
+at SS) ahead of ``key3_valid``'s port buffer and ``u_counters/hold4953``
+and ``u_counters/hold4946`` (81.8 and 84.5 ps) on the branch to the event
+tap, all added by the ECO's hold repair after it took the key hold cells
+out. That repair set the key inputs' minimum input delay 28 ps early, for
+the slice views' short hold constraint, and so repaired the top's own
+captures of the keys, the counters' event taps, 28 ps too far as well. The
+base flow had the same fault (runs/top_backend.rst, Hold cells for the
+top's own key captures); since 62a5963 the ECO's repair, like the base
+flow's since 1892a27, adds those 28 ps as hold uncertainty at the slices'
+clock pins only.

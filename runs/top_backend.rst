@@ -730,3 +730,63 @@ reports list only the worst paths, so which one was not read), and
 put them on one branch only; the slice can, by repairing its own key
 inputs' hold against its budget, so that the top needs no hold cells on
 them. That change rebuilds every level and has not been made.
+
+Hold cells for the top's own key captures
+-----------------------------------------
+
+The last section's reading of the 851db25 miss was a guess, and it was
+wrong. Read on that build's sign-off results (OpenSTA on sign-off's
+database, parasitics and SDC, one corner a session):
+
+- ``key1_valid``'s three hold cells came one from each repair:
+  ``hold4000`` after the tree, ``hold4218`` at global route and
+  ``hold4819`` in the repair after detailed routing;
+- the port buffer behind them, ``input364``, drives ``u_slice1/key_valid``
+  and also ``u_counters/_08310_`` (AND3x1) into
+  ``u_counters/slice[1].event_tap[0]``, one of the top's own captures of
+  the keys;
+- at FF, sign-off's view read 97.1 ps of hold slack at
+  ``u_slice1/key_valid`` and 63.7 ps at the event tap: neither needed
+  ``hold4819`` (33.6 ps at FF);
+- the repair after routing set every key input's minimum input delay 28 ps
+  early, for the slice views' short hold constraint (section Fourth pass).
+  That shift also moved the event tap's hold, which has nothing to do with
+  the slice's views: without ``hold4819`` the tap had 30.1 ps, 2.1 ps
+  short of the 28 ps shift and the 5 ps margin, so the repair put an
+  HB4xp67 ahead of the port buffer, where it delays the slice's pin as
+  well (103.4 ps at SS).
+
+1892a27 adds those 28 ps as hold uncertainty at the four slices' clock
+pins (8 ps of the SDC and 28, ``set_clock_uncertainty -hold 36`` on
+``u_slice*/clk`` around the second hold repair, then unset), so that only
+captures inside the slices get them. On the same database, that setting
+read 69.1 ps at the slice pin and left the event tap at 63.7 ps.
+
+The top rebuilt from its repair after routing at 1892a27
+--------------------------------------------------------
+
+Only the top's repair after routing and the stages after it change at
+1892a27. So the 851db25 build's folder was copied into a clone of 1892a27,
+and those stages were run from the copy of ``5_2_route_drt.odb`` with the
+recipes of ``make top-route`` (8 threads). The slice, and the top's stages
+up to its first detailed route, are the 851db25 build's: their inputs have
+the same content at both commits. make itself could not be used on the
+copy, since a stamp then held the checkout's absolute path and reran the
+slice from synthesis; b1274dc takes the path out of the stamps. The
+sign-off runs ran in the clone with ``--record``, the slice's at 1892a27
+and the others at 04ce340 (the commits between change eco/, the stamps and
+pending text). The repair after routing:
+
+.. code-block:: text
+
+   detailed route:        setup 37.1 ps, hold -1.0 ps, 20 slew violations
+   repair round 1:        489 cells: setup 24.1 ps, hold 4.8 ps, 21 slew violations
+   repair round 2:        186 cells: setup 63.4 ps, hold 5.3 ps, 40 slew violations
+   repair round 3:        46 cells: setup 41.4 ps, hold 4.9 ps, 8 slew violations
+   threshold swaps:       5 cells: setup 41.4 ps, hold 4.9 ps, 5 slew violations
+   stronger drivers:      3 drivers, 6 nets routed again: setup 41.3 ps, hold 4.9 ps, 2 slew violations
+
+``key1_valid`` now runs through ``hold4218`` and ``hold4000`` only. The top
+has 577 hold cells (573 at 851db25), of which 524 stand in single-fanout
+chains behind the key ports (527 at 851db25), so the repair still adds about
+as many; they now go where the slices' pins need them.

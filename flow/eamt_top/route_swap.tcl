@@ -134,10 +134,16 @@ proc stronger {inst} {
   return 0
 }
 
-set upsized {}
-if {[sta::max_slew_violation_count]} {
+# Up to three passes: each pass's new wires are extracted again, and their
+# slews decide the next. At 1892a27 one pass made wire4925, wire4914 and
+# wire4942 stronger, and the new wires left net4942 (BUFx2 wire4943, the
+# next repeater of the same stage net) at 326.1 ps against 320 at SS, which
+# sign-off's electrical check failed.
+proc stronger_pass {pass} {
+  global block
+  set upsized {}
   # the global router follows the changes from here on
-  source $::env(FLOW_DIR)/eamt_top/route.tcl
+  uplevel #0 {source $::env(FLOW_DIR)/eamt_top/route.tcl}
   global_route -start_incremental
   foreach pin_name [slew_violators] {
     set net [get_nets -of_objects [get_pins $pin_name]]
@@ -160,12 +166,13 @@ if {[sta::max_slew_violation_count]} {
       }
     }
   }
-}
-dict for {name change} $upsized {
-  utl::info FLW 989 "stronger driver $name: $change"
-}
-
-if {[dict size $upsized]} {
+  dict for {name change} $upsized {
+    utl::info FLW 989 "pass $pass, stronger driver $name: $change"
+  }
+  if {![dict size $upsized]} {
+    global_route -end_incremental -allow_congestion
+    return 0
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
@@ -192,19 +199,31 @@ if {[dict size $upsized]} {
     }
   }
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/5_2_route_swap_congestion.rpt
-  utl::info FLW 990 "[dict size $upsized] drivers made stronger, [dict size $nets] nets routed again"
-  route_retrying [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_swap_drc.rpt]
+    -congestion_report_file $::env(REPORTS_DIR)/5_2_route_swap${pass}_congestion.rpt
+  utl::info FLW 990 "pass $pass: [dict size $upsized] drivers made stronger, [dict size $nets] nets routed again"
+  route_retrying [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_2_route_swap${pass}_drc.rpt]
   # written before extraction, which drops the router's patches
   write_db $::env(RESULTS_DIR)/5_2_route.odb
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_2_route_swap.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_swap.spef
   }
-  report_state "stronger drivers"
-} else {
+  report_state "stronger drivers, pass $pass"
+  return [dict size $upsized]
+}
+
+set made 0
+if {[sta::max_slew_violation_count]} {
+  define_process_corner -ext_model_index 0 X
+}
+for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count]} {incr pass} {
+  set count [stronger_pass $pass]
+  incr made $count
+  if {!$count} break
+}
+if {!$made} {
   write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
+report_state "stronger drivers"
 report_vt_share
