@@ -532,6 +532,37 @@ the die.
      -
      - 209.736 x 574.56
      - top_backend.rst, eco.rst
+   * - ``make signoff-eco`` at 851db25 in the same folder (ECO scripts of 5778f00, keep-out boxes): slice ECO SIGNOFF PASS (28 passed); top ECO SIGNOFF FAIL (26 passed): no DRC marker, 4 corner-spacing markers open under the routing row, setup -8.5 ps at SS on key3_valid into a counter event tap; flat timing of the ECO FAIL (-6.5 ps, same path); HANDOFF PASS
+     - both, ECO
+     - sign-off runs of the ECO, own checks, hand-off
+     - -8.5 (top ECO), -6.5 (flat)
+     -
+     - +5.3 (FF)
+     -
+     - 0 markers; 4 routing
+     - 209.736 x 574.56
+     - eco.rst
+   * - top from its repair after routing at 1892a27, in a copy of the 851db25 build: top sign-off stopped in DRC with electrical failed (2 pins at 326.1 ps); flat timing PASS (+23.3 ps at SS)
+     - top
+     - GDS, sign-off run (stopped), flat timing
+     - +41.3 (flow)
+     -
+     - +4.9 (flow)
+     -
+     -
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - top from its threshold swaps at cffa2a5, same copy: top SIGNOFF PASS (28 passed), flat timing PASS (SS +23.3 ps, FF hold +4.0 ps)
+     - top
+     - GDS, sign-off run, own checks
+     - +41.4
+     -
+     - +4.9 (FF)
+     -
+     - 0
+     - 209.736 x 574.56
+     - top_backend.rst
+ECO_ROW
    * - testbench and mutants
      - both
      - RTL

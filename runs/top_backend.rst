@@ -786,7 +786,40 @@ pending text). The repair after routing:
    threshold swaps:       5 cells: setup 41.4 ps, hold 4.9 ps, 5 slew violations
    stronger drivers:      3 drivers, 6 nets routed again: setup 41.3 ps, hold 4.9 ps, 2 slew violations
 
+The sign-off run on that top (at 04ce340) failed ``electrical`` on the two
+pins left, ``u_broadcast/slice_stage[1].data_q[65]`` D at 326.1 ps and
+``place3196/A`` at 324.7 ps against 320 at SS, both on ``net4942``, driven
+by ``wire4943`` (BUFx2): the pass had made ``wire4942``, the repeater ahead
+of it, stronger, and the new wires moved the slew on. It was stopped in its
+DRC check, with every other check passed but those still running. cffa2a5
+runs the stronger-driver step up to three passes, each on the parasitics
+of the last pass's wires, and the threshold swaps and every stage after
+them ran again on the same repaired database:
+
+.. code-block:: text
+
+   stronger drivers, pass 1:  wire4925 BUFx2 -> BUFx4, wire4914 and wire4942 BUFx2 -> BUFx3:
+                              setup 41.3 ps, hold 4.9 ps, 2 slew violations
+   stronger drivers, pass 2:  wire4943 BUFx2 -> BUFx3: setup 41.4 ps, hold 4.9 ps, 0 slew violations
+
 ``key1_valid`` now runs through ``hold4218`` and ``hold4000`` only. The top
 has 577 hold cells (573 at 851db25), of which 524 stand in single-fanout
 chains behind the key ports (527 at 851db25), so the repair still adds about
 as many; they now go where the slices' pins need them.
+
+The results of the rebuilt top (sign-off run at cffa2a5, ``--record``):
+
+.. code-block:: text
+
+   top sign-off      SIGNOFF PASS, 28 passed: setup +41.4 ps at SS, hold +4.9 ps at FF, no pin over the
+                     slew limit, 183.02 mW, IR drop 1.51% (VSS, at u_slice3), 977 of 12,672 cells SLVT (7.7%)
+   outline, SLVT     OUTLINE PASS, VT PASS
+   flat timing       FLAT PASS
+     SS  setup_wns_ps = 23.3   hold_wns_ps = 19.9  insertion_max_ps = 520.1  insertion_mean_ps = 494.4  skew_ps = 53.6
+     FF  setup_wns_ps = 290.9  hold_wns_ps = 4.0   insertion_max_ps = 395.8  insertion_mean_ps = 374.1  skew_ps = 47.7
+
+The worst flat path at SS is now a broadcast stage into
+``u_slice0/u_table_writer/copy`` (+23.3 ps); no key input is among the
+reported paths. The slice's sign-off run in the same clone (at 1892a27)
+gave the figures of the 851db25 build again (setup +32.3 ps, hold +2.1 ps,
+43.48 mW, SIGNOFF PASS with 27 passed).

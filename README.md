@@ -82,10 +82,10 @@ results. The top's ECO changed 1,105 of 12,597 cells (8.77%) in each run on
 release 1.0's base.
 
 A clean `make signoff` at 851db25 (8 threads; its ECO steps run the
-scripts of 5778f00, unchanged since) rebuilt both levels, with these results
-(runs/top_backend.rst, ``make signoff`` at 851db25; runs/signoff.csv now
-holds its recorded rows, and v1.0's copy of that file those of release
-1.0):
+scripts of 5778f00, unchanged since) rebuilt both levels; its ECO steps
+then ran again with `make signoff-eco` in the same folder (runs/top_backend.rst,
+``make signoff`` at 851db25; runs/eco.rst, ``make signoff-eco`` at 851db25
+with the keep-out boxes):
 
 | step | result |
 |---|---|
@@ -93,13 +93,41 @@ holds its recorded rows, and v1.0's copy of that file those of release
 | `top_signoff` | SIGNOFF PASS, 28 passed: setup +18.1 ps, hold +5.3 ps, 183.01 mW, IR drop 1.51%, 977 of 12,671 cells SLVT (7.7%) |
 | `flat_timing` | FLAT FAIL: SS setup -2.1 ps (`key1_valid` into `u_slice1/u_key_stage/slot[145]`, behind 247 ps of hold cells at the top), hold +19.9 ps, insertion at most 519.8 ps, skew 55.7 ps; FF setup +271.2 ps, hold +4.0 ps |
 | `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; SIGNOFF PASS, 28 passed |
-| `eco_top` | 1,173 of 12,671 cells changed (9.26%: 883 added, 290 key hold cells taken out); 2,299 keep-out boxes; detailed route to 0 violations after ten iterations (6,184, 1,080, 182, 38, 13, 12, 10, 10, 1, 0), wires of 1,746 nets spliced back; stopped in its fill and database step |
-| `eco_top_signoff`, `eco_count`, `flat_timing_eco`, `handoff` | not reached |
+| `eco_top`, `eco_count` | 1,173 of 12,671 cells changed (9.26%: 883 added, 290 key hold cells taken out); 2,299 keep-out boxes; detailed route to 0 violations after ten iterations |
+| `eco_top_signoff` | SIGNOFF FAIL, 26 passed: no DRC marker (`drc` failed only since nothing failed under its pending row, which is now removed); `routing` open on 4 corner-spacing markers (16 at 105ee5b without the boxes); `slack` failed: setup -8.5 ps at SS on `key3_valid` into `u_counters/slice[3].event_tap[0]`; hold +5.3 ps; `electrical` passed |
+| `flat_timing_eco` | FLAT FAIL: SS setup -6.5 ps on the same path; insertion at most 519.8 ps and skew 55.7 ps, as the base |
+| `handoff` | HANDOFF PASS |
 | outline, SLVT share, reset, scan flush at both levels | passed |
 
-So whether the keep-out boxes mend the top ECO's routing and DRC misses is
-not yet known.
+Both timing misses of that build lie on key inputs behind hold cells
+that the top's repairs added for the top's own captures of the keys (the
+counters' event taps), not for the slices: the repairs set every key
+input's minimum input delay 28 ps early, meant for the slices' views only
+(runs/top_backend.rst, Hold cells for the top's own key captures).
 
+### The top rebuilt from its repair after routing at cffa2a5
+
+1892a27 (base flow) and 62a5963 (top ECO) add those 28 ps as hold
+uncertainty at the slices' clock pins instead, and cffa2a5 lets the top's
+stronger-driver step run up to three passes. Only the top's stages from
+its repair after routing change, so the 851db25 build's folder was copied
+into a clone and those stages ran from the copied first detailed route
+(8 threads); the slice and the top's earlier stages are that build's,
+since their inputs have the same content (runs/top_backend.rst, The top
+rebuilt from its repair after routing). This is not a `make signoff`: the
+steps were started one by one with the recipes that make runs.
+
+| step | result |
+|---|---|
+| `slice_signoff` (at 1892a27) | SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps, 43.48 mW, as at 851db25 |
+| `top_signoff` (at cffa2a5) | SIGNOFF PASS, 28 passed: setup +41.4 ps, hold +4.9 ps, no pin over the slew limit, 183.02 mW, IR drop 1.51%, 977 of 12,672 cells SLVT (7.7%); at 1892a27, before the second stronger-driver pass, `electrical` failed on two pins of one stage net (326.1 ps against 320) |
+| `flat_timing` | FLAT PASS: SS setup +23.3 ps, hold +19.9 ps, insertion at most 520.1 ps, skew 53.6 ps; FF setup +290.9 ps, hold +4.0 ps |
+| outline, SLVT share, scan flush of the top | OUTLINE PASS, VT PASS, FLUSH PASS (18 chains, two seeds) |
+| `eco_slice_signoff` (at 04ce340) | 0 of 28,974 cells changed (the ECO slice of 851db25, whose inputs are the same); SIGNOFF PASS, 28 passed |
+| `eco_top`, `eco_count` | base keys at the ECO budgets -12.2 to -22.1 ps (-22.1 to -88.0 at 851db25); 284 key hold cells taken out, 877 cells added: 1,161 of 12,672 cells changed (9.16%); ECO_ROUTE |
+| `eco_top_signoff` | ECO_SIGNOFF |
+| `flat_timing_eco` | ECO_FLAT |
+| `--release` | RELEASES |
 ## Targets and results
 
 Base revision: `make signoff` from a clean checkout of e9f10ff (its summary
@@ -197,25 +225,32 @@ Open, each with its figure and cause in signoff/pending and runs/eco.rst:
 
 Weaknesses found and not yet mended:
 
-- the slice's views hold no derate, so the slice's 5% OCV is not in them; the
-  top's repair after routing takes the key inputs 28 ps early to cover the
-  short FF hold constraint that this gives, and the hold cells it adds cost
-  the keys' setup at the ECO budgets (the ECO takes 226 of them off again);
-  a build before this one (flows at 1489fa3 and 68a4216, results lost when
-  the machine was replaced) failed flat timing at SS by 3.4 ps on such a
-  path (key2_valid into u_slice2, 242 ps of hold cells);
+- the slice's views hold no derate, so the slice's 5% OCV is not in them,
+  and the top reads the slices' key hold constraints about 26 ps short at
+  FF; the top's repair after routing and its ECO cover that with 28 ps more
+  hold uncertainty at the slices' clock pins (since 1892a27 and 62a5963).
+  Until then they set the key inputs' minimum input delay 28 ps early, which
+  also repaired the top's own captures of the keys (the counters' event
+  taps) and put hold cells ahead of port buffers that feed a slice too.
+  Three of the five clean builds up to 851db25 missed flat timing at SS by
+  0.8 to 3.4 ps on key inputs behind such chains of hold cells; the cause
+  was read on the 851db25 build only (runs/top_backend.rst, Hold cells for
+  the top's own key captures), and only that build's top has been rebuilt
+  with the change;
 - the top's repair after routing routes every net again in each of its up to
-  three rounds, and the second and third rounds lost setup that the threshold
-  swaps then won back (runs/top_backend.rst, Fourth pass);
+  three rounds, and the later rounds move setup and slew both ways (at
+  cffa2a5: 24.1, 63.4 and 41.4 ps of setup, 21, 40 and 8 slew pins);
 - the top's flow does not repeat exactly at a fixed thread count on this
   machine: two clean builds at 8 threads from the same flow files (68a4216
   and e9f10ff) ended at top setup +17.6 and +24.4 ps at sign-off, and at
   flat setup -3.4 and +5.9 ps;
 - the detailed router does not check a new wire's end-of-line and corner
   spacing rules against the held nets' special shapes, so the top's ECO
-  route reports no violation where sign-off finds some (runs/eco.rst);
-  letting the neighbouring nets go (`ECO_RELEASE_NEAR=1`) moved the fault
-  rather than mending it;
+  route reports no violation where sign-off finds some (runs/eco.rst).
+  Keep-out boxes at the held line ends (5778f00) took sign-off's markers
+  from 16 routing and 7 DRC to 4 and 0; the 4 left are corner to corner
+  with a line end on the next track, which a box could cover only by
+  closing that track;
 - the held route needs a block read from DEF in a session of its own: held
   in the ECO database's own session, the detailed router crashed (signal 6
   twice, signal 11 once);
@@ -224,15 +259,9 @@ Weaknesses found and not yet mended:
   `make signoff` at 105ee5b; since 851db25 they go again with the wires of
   the named nets taken out (`route_retrying`, flow/backend.tcl), but no run
   has needed that yet, so whether it mends the stop is not known;
-- the key inputs' hold cells stand at the top, ahead of the slices' pins,
-  and delay every register behind a pin: three of five clean builds missed
-  flat timing at SS by 0.8 to 3.4 ps on such a path (at 851db25, `key1_valid`
-  into `u_slice1/u_key_stage/slot[145]`, -2.1 ps). A 25 ps setup margin on
-  the key inputs in the top's repair (7084daa) left hold at -87.6 ps after
-  the tree and was taken out (runs/top_backend.rst, A setup margin on the
-  key inputs); the slice repairing its own key inputs' hold against its
-  budget, so that the top adds none, is the untried mend, and rebuilds every
-  level.
+- a copied build folder was rebuilt from synthesis until b1274dc, since the
+  stages' stamps held the checkout's absolute path; the copy of the 851db25
+  build was therefore run stage by stage with make's recipes, not by make.
 
 ## Building
 
