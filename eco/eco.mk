@@ -30,6 +30,13 @@ eco_route = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=
 	if [ -f $(strip $(1))/eco_routed.odb ]; then FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) $(strip $(4)) \
 	openroad -no_init -exit $(ECO_MK_DIR)/finish.tcl > $(strip $(1))/logs/finish.log 2>&1 || { tail -20 $(strip $(1))/logs/finish.log; exit 1; }; fi
 
+# threshold swaps for the last hold misses on the routed and extracted ECO
+# database, which change no wire
+eco_hold_swap = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) \
+	ECO_RESULTS=$(abspath $(strip $(1))) ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views) \
+	openroad -no_init -exit $(ECO_MK_DIR)/eamt_top/hold_swap.tcl > $(strip $(1))/logs/hold_swap.log 2>&1 \
+	|| { tail -20 $(strip $(1))/logs/hold_swap.log; exit 1; }; grep "FLW-099[58]\|^before\|^after" $(strip $(1))/logs/hold_swap.log
+
 # the stock GDS step on an ECO folder, with the level's layout settings
 eco_gds = $(call orfs,$(1),DESIGN_CONFIG=$(abspath $(FLOW_MK_DIR)/$(1)/$(2)) RESULTS_DIR=$(abspath $(3)) \
 	LOG_DIR=$(abspath $(3)/logs) REPORTS_DIR=$(abspath $(3)/reports) OBJECTS_DIR=$(abspath $(3)/objects) $(4) do-gds)
@@ -71,7 +78,7 @@ eco-slice: $(ECO_SLICE)/final_views/eamt_slice.lef
 # repair to the ECO budgets with the ECO slice's views, route, fill, GDS
 ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt_slice.lef \
 	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl \
-	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl finish.tcl eamt_top/eco.tcl)
+	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl finish.tcl eamt_top/eco.tcl eamt_top/hold_swap.tcl)
 eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)
 eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held ECO_GAP_BLOCKAGES=1 ECO_HELD_KEEPOUT=1 ECO_SLICE_LEF=$(abspath $(ECO_SLICE)/final_views)/eamt_slice.lef \
@@ -84,6 +91,7 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP_INPUTS)
 		constraints/eamt_top_eco.sdc,base)
 	$(call eco_top_script,$(@D))
 	$(call eco_top_route,$(@D))
+	$(call eco_hold_swap,$(@D))
 	$(call eco_slack,$(@D)/reports/slack_eco.txt,eamt_top,$@,$(@D)/6_final.spef,constraints/eamt_top_eco.sdc,ECO)
 	grep -h "^base\|^ECO\|^c\|^u_\|^M7" $(@D)/reports/slack_base.txt $(@D)/reports/slack_eco.txt $(@D)/reports/eco_cells.txt
 
