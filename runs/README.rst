@@ -562,7 +562,16 @@ the die.
      - 0
      - 209.736 x 574.56
      - top_backend.rst
-ECO_ROW
+   * - ECO on the top rebuilt at cffa2a5, same copy (ECO scripts of 62a5963, threshold swap for hold of c627b1c): 1,161 of 12,672 cells changed (9.16%); top ECO SIGNOFF OPEN (28 passed; routing open on 3 corner-spacing markers; setup +24.9 ps, hold +4.9 ps); flat timing of the ECO PASS (SS +6.4 ps); HANDOFF PASS
+     - top, ECO
+     - ECO route, sign-off run, flat timing, hand-off
+     - +24.9 (top ECO), +6.4 (flat)
+     -
+     - +4.9 (FF)
+     - 0 (ECO router)
+     - 0 markers; 3 routing
+     - 209.736 x 574.56
+     - eco.rst
    * - testbench and mutants
      - both
      - RTL
@@ -577,6 +586,6 @@ ECO_ROW
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
 slice and top, from the flow's picture scripts, scaled down;
 ``eamt_slice_routed.png`` and ``eamt_top_routed.png`` are the routed slice and top,
-from ``save_image``; the top's is the base top of the ``make signoff`` run
-from a clean checkout of e9f10ff (reports/6_final_layout.png), scaled to 360
+from ``save_image``; the top's is the base top rebuilt at cffa2a5 from its
+repair after routing (reports/6_final_layout.png of that run), scaled to 360
 pixels wide by scripts/scale_picture.py.

@@ -780,9 +780,9 @@ corner-to-corner spacing (20 nm on M2 and M3) between a line end and
 another on a neighbouring track, diagonal to it: the M3 box reaches only
 2 nm to each side, since a box that covered the next track would close
 that track to every new wire that passes the held end, and M2 and M4 get
-no corner box at all. Three lie in the 3 um beside ``u_slice0``'s result
-repeaters at the north edge, one between a key net and a counter net at the
-west edge.
+no corner box at all. Three lie within 6 um of each other near
+(200, 430) um, each on the input net of a result repeater, and one between
+a key net and a counter net at the west edge.
 
 The setup miss is new: the path runs through ``hold4945`` (HB4xp67, 76.5 ps
 at SS) ahead of ``key3_valid``'s port buffer and ``u_counters/hold4953``
@@ -795,3 +795,69 @@ base flow had the same fault (runs/top_backend.rst, Hold cells for the
 top's own key captures); since 62a5963 the ECO's repair, like the base
 flow's since 1892a27, adds those 28 ps as hold uncertainty at the slices'
 clock pins only.
+
+The ECO on the top rebuilt at cffa2a5
+-------------------------------------
+
+The ECO steps on the top rebuilt at cffa2a5 (runs/top_backend.rst, The
+top rebuilt from its repair after routing), with 62a5963's hold repair,
+run in the same clone with the recipes of ``make eco-top`` (8 threads),
+sign-off at cffa2a5 with ``--record``. The slice's ECO is the 851db25
+build's, whose inputs are the same; its sign-off ran again in the clone
+(SIGNOFF PASS, 28 passed; ``--release`` SIGNOFF PASS, 29 passed).
+
+.. code-block:: text
+
+   base at the ECO budgets   keys -12.2 to -22.1 ps by slice (851db25's base: -22.1 to -88.0), key hold +20.9 to +39.3 ps
+   ECO script                284 key hold cells taken out (wires of 281 nets), 877 cells added, 864 result repeaters;
+                             1,161 of 12,672 cells changed (9.16%, against 10%; eco_count.sh)
+   held route                12,649 nets held with 227,680 shapes, 2,303 keep-out boxes, none left out
+   detailed route            6,199, 1,097, 190, 38, 12, 11, 11, 2, 1, 1, 1, 0 violations (about 110 minutes
+                             beside two sign-off runs); wires of 1,735 nets spliced back
+   ECO's own slack           keys +19.1 to +26.2 ps, results +39.9 to +167.8 ps, hold +3.6 ps (u_slice1's keys)
+
+The first sign-off run on that ECO database (stopped after its ``lvs``,
+before ``ir`` and ``drc``, since a cause was found by then; every check
+that ran passed but these):
+
+.. code-block:: text
+
+   slack     hold -0.04 ps at FF, key1_valid to u_counters/slice[1].event_tap[0] D, 1 of 6,469 endpoints;
+             setup passed (the counter miss of the 851db25 run is gone)
+   routing   open under its pending row: 3 corner-spacing markers
+             M2  eco_repeater_576_in and net953 at 202.452 289.341 um
+             M2  eco_repeater_842_in and net1020 at 202.020 427.887 um
+             M3  eco_repeater_798_in and u_counters/net3365 at 199.215 433.591 um
+   flat timing of the ECO (on that run's netlist and parasitics): FLAT PASS,
+             SS setup +6.4 ps (key2_addr[102]), hold +19.9 ps, insertion at most 520.1 ps, skew 53.6 ps;
+             FF setup +196.9 ps, hold +4.0 ps; insertion and skew as the base's
+
+The hold miss lies behind ``hold4948``, an LVT HB4xp67 that the ECO's hold
+repair put ahead of ``key1_valid``'s port buffer, whose AND3x1 branch into
+the event tap has no other cell to slow. The ECO's own analysis had read
++3.6 ps there. c627b1c adds a scripted stage after the held route
+(eco/eamt_top/hold_swap.tcl): a data-path LVT or SLVT cell on a hold path at
+FF with less than 5 ps moves to its RVT twin of the same footprint when
+setup at SS through it keeps 10 ps, so no wire changes. On this database it
+swapped ``hold4948`` alone (hold at FF in its analysis from +3.64 to
++4.87 ps, now on an endpoint with no faster-threshold cell; setup +19.12 ps
+unchanged), and ``u_slice1``'s key hold read +11.8 ps after it. The GDS was
+written again and sign-off ran again:
+
+.. code-block:: text
+
+   eco_top_signoff   SIGNOFF OPEN eamt_top-eco (not signed off): 28 passed; open: routing
+     slack       setup +24.9 ps at SS, hold +4.9 ps at FF
+     routing     open under its pending row: the same 3 corner-spacing markers
+     drc         3 of 3: no marker
+     electrical, frozen, equiv, lvs, ir, parasitics and the others passed; 185.52 mW
+   eco_count         slice 0 of 28,974 cells; top 1,161 of 12,672 (9.16%: 877 added, 284 removed;
+                     the swapped cell is one of the added)
+   flat_timing_eco   FLAT PASS, as before the swap: SS setup +6.4 ps, FF hold +4.0 ps
+   handoff           HANDOFF PASS, 44 views (runs/handoff_manifest_c627b1c.txt)
+   --release         eamt_slice-eco SIGNOFF PASS (29 passed); eamt_top-eco not run
+
+So the top's ECO revision on this base misses only the 3 corner-spacing
+markers of the routing check, against the cause that the pending row
+names; after the held route alone, the neighbours let go and the keep-out
+boxes, they stand listed with this figure.

@@ -12,8 +12,9 @@ an APB port and swaps them into all four slices in one cycle. The design is
 
 ## Release 1.0
 
-Release 1.0 is commit 06b2cf7, tagged `v1.0`; every figure below comes from
-the build of that release named in each row. The build is one `make signoff`
+Release 1.0 is commit 06b2cf7, tagged `v1.0`; every figure in this section
+and in Targets and results comes from the build of that release named in
+each row. The later builds are in the next section. The build is one `make signoff`
 from a clean checkout of e9f10ff with build/ empty (8 threads), whose ECO
 steps then ran again with `make signoff-eco` at 06b2cf7 on the same base
 results: the commits between e9f10ff and 06b2cf7 change only eco/, so the
@@ -124,10 +125,17 @@ steps were started one by one with the recipes that make runs.
 | `flat_timing` | FLAT PASS: SS setup +23.3 ps, hold +19.9 ps, insertion at most 520.1 ps, skew 53.6 ps; FF setup +290.9 ps, hold +4.0 ps |
 | outline, SLVT share, scan flush of the top | OUTLINE PASS, VT PASS, FLUSH PASS (18 chains, two seeds) |
 | `eco_slice_signoff` (at 04ce340) | 0 of 28,974 cells changed (the ECO slice of 851db25, whose inputs are the same); SIGNOFF PASS, 28 passed |
-| `eco_top`, `eco_count` | base keys at the ECO budgets -12.2 to -22.1 ps (-22.1 to -88.0 at 851db25); 284 key hold cells taken out, 877 cells added: 1,161 of 12,672 cells changed (9.16%); ECO_ROUTE |
-| `eco_top_signoff` | ECO_SIGNOFF |
-| `flat_timing_eco` | ECO_FLAT |
-| `--release` | RELEASES |
+| `eco_top`, `eco_count` | base keys at the ECO budgets -12.2 to -22.1 ps (-22.1 to -88.0 at 851db25); 284 key hold cells taken out, 877 cells added: 1,161 of 12,672 cells changed (9.16%); held route with 2,303 keep-out boxes to 0 router violations after twelve iterations; then one threshold swap for hold (`hold4948`, LVT to RVT, c627b1c) |
+| `eco_top_signoff` | before the swap: `slack` failed on hold, -0.04 ps at FF on `key1_valid` into `u_counters/slice[1].event_tap[0]`, and `routing` was open on 3 corner-spacing markers (run stopped after `lvs`); after it, at c627b1c: SIGNOFF OPEN, 28 passed, `routing` open under its pending row on the same 3 markers and nothing failed: setup +24.9 ps, hold +4.9 ps, 185.52 mW, no DRC marker, `frozen`, `equiv`, `lvs`, `electrical` passed |
+| `flat_timing_eco` | FLAT PASS before and after the swap: SS setup +6.4 ps (`key2_addr[102]`), hold +19.9 ps; FF setup +196.9 ps, hold +4.0 ps; insertion at most 520.1 ps at SS and 395.8 ps at FF, skew 53.6 and 47.7 ps, as the base's |
+| `--release` | `eamt_slice` SIGNOFF PASS (28 passed), `eamt_top` SIGNOFF PASS (29 passed), `eamt_slice-eco` SIGNOFF PASS (29 passed); `eamt_top-eco` not run |
+| `handoff` (at c627b1c) | HANDOFF PASS, 44 views of both revisions |
+
+The routed top's picture at the head of this file is of this rebuilt top;
+the slice's is from release 1.0's build. runs/signoff.csv holds the rows
+that these four sign-off runs recorded (`--record`); v1.0's copy of that
+file holds release 1.0's.
+
 ## Targets and results
 
 Base revision: `make signoff` from a clean checkout of e9f10ff (its summary
@@ -169,7 +177,10 @@ revision (build/handoff/base, build/handoff/eco) and each level (`eamt_slice`,
 `eamt_top`): the GDS (the top's with the slices merged), the LEF abstract,
 Liberty at SS, FF and TT, the gate netlist, SPEF at SS, FF and TT from the
 sign-off run, and the SDC of the `func` and `shift` modes. The ECO
-revision's top views are of a top that does not sign off. doc/integration.rst
+revision's top views are of a top that does not sign off. `make handoff`'s
+script ran again on the results of the top rebuilt at cffa2a5 and its ECO
+(at c627b1c, section above): HANDOFF PASS, 44 views, sums in
+runs/handoff_manifest_c627b1c.txt. doc/integration.rst
 gives what chip integration needs: pin maps and edges of both revisions,
 budgets, clock latency and insertion, power and IR, supplies, scan, resets
 and test mode.
@@ -204,24 +215,25 @@ Open, each with its figure and cause in signoff/pending and runs/eco.rst:
   missed setup by 16.9 ps at SS on broadcast stage nets and by 15.7 ps on
   `u_slice0`'s results, had 79 pins over the slew limit, and its flat timing
   missed by 25.5 ps with insertion and skew moved from the base's. The held
-  route since then (section above) keeps the stage nets and the clock as the
-  base has them: slack and slew passed at 105ee5b and flat timing's
-  insertion and skew equalled the base's, but routing and DRC fail on M3
-  corner and end-of-line violations between new and held wires (16 and 7 at
-  105ee5b) that the router does not see. The keep-out boxes of 5778f00,
-  the attempt against that cause, have no finished sign-off run: at
-  851db25 the top ECO's detailed route ended with 0 violations after ten
-  iterations, and the run was stopped before its sign-off (as at 105ee5b,
-  the router's own count says nothing of these rules);
+  route since then keeps the stage nets and the clock as the base has them;
+  its routing and DRC misses, M3 corner and end-of-line violations between
+  new and held wires that the router does not see (16 and 7 at 105ee5b),
+  fell to 4 and 0 with the keep-out boxes of 5778f00 (851db25's build) and
+  to 3 and 0 on the top rebuilt at cffa2a5, after three attempts
+  against that cause (the held route alone, letting the neighbours go, and
+  the boxes). That ECO is SIGNOFF OPEN (28 passed, routing its only open
+  item), so it is not signed off;
 - no single `make signoff` run has passed both revisions: at e9f10ff its top
   ECO was stopped by hand, at 34edc8b 18 of 20 steps passed (flat timing of
   the base -0.8 ps and of the ECO -23.2 ps at SS), at 105ee5b the top's
   route stopped with DRT-1231 (runs/top_backend.rst, Two more clean-checkout
   runs), and at 851db25 the base's flat timing missed by 2.1 ps at SS and
-  the top's ECO did not finish (section above);
-- flat timing of the base revision in a fresh build: it passed in release
-  1.0's build (+5.9 ps at SS) and missed in three of five clean builds on a
-  key input behind the top's hold cells (weaknesses below).
+  the top's ECO missed setup by 8.5 ps (section above). The results of the
+  top rebuilt at cffa2a5 come from a copy of the 851db25 build run stage by
+  stage, not from a clean `make signoff`, and none has run at cffa2a5 or
+  later;
+- `--release` of the top's ECO revision on the cffa2a5 results was not run
+  (the three other levels and revisions passed).
 
 Weaknesses found and not yet mended:
 
@@ -248,9 +260,9 @@ Weaknesses found and not yet mended:
   spacing rules against the held nets' special shapes, so the top's ECO
   route reports no violation where sign-off finds some (runs/eco.rst).
   Keep-out boxes at the held line ends (5778f00) took sign-off's markers
-  from 16 routing and 7 DRC to 4 and 0; the 4 left are corner to corner
-  with a line end on the next track, which a box could cover only by
-  closing that track;
+  from 16 routing and 7 DRC to 4 and 0 (851db25's build) and 3 and 0 (the
+  top rebuilt at cffa2a5); those left are corner to corner with a line end
+  on the next track, which a box could cover only by closing that track;
 - the held route needs a block read from DEF in a session of its own: held
   in the ECO database's own session, the detailed router crashed (signal 6
   twice, signal 11 once);
