@@ -290,7 +290,7 @@ Verilog, KLayout and Python 3. `make model` also needs rumur.
 | `make slice-route`, `make slice-final-views` | the slice's clock tree, routing, name and slew steps on the routed database, GDS, final timing and picture; its LEF and Liberty views |
 | `make top-route` | the top's clock tree, routing, GDS and picture with the slice's views |
 | `make top-result-route` | the ECO result-route estimate on the placed top; `RESULT_ROUTE_START=6_final` takes the routed top |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt (about three hours at 8 threads) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt (about five hours at 8 threads: the 851db25 run took 83 minutes for the top's route, 55 for its sign-off and 80 for the top ECO's detailed route) |
 | `make signoff-eco` | the ECO revision's steps of `make signoff` again (both levels' ECO scripts, their recorded sign-off runs, the changed-cell count, flat timing of the ECO revision and the hand-off) on the base results of the last `make signoff`, with a summary in build/signoff/summary_eco.txt |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF per corner and SDC of the func and shift modes of both levels of both revisions into build/handoff/base and build/handoff/eco, with their checksums; `make handoff-bad` shows it failing without a revision's results |
 | `make eco-slice`, `make eco-top`, `make eco-count`, `make eco-signoff`, `make flat-timing-eco` | the ECO revision: each level's script on a copy of its routed database in build/eco/, the changed-instance count against 2% and 10% (`make eco-count-bad` shows it failing), sign-off of both levels' ECO configurations, and flat timing of that revision |
