@@ -257,13 +257,39 @@ proc take_out_wires {changes ports} {
     set net [[$block findBTerm $port] getNet]
     dict set nets [$net getName] $net
   }
+
+  # The detailed router checks no corner rule of a new wire against a held
+  # one, and the result buses' output buffers stand in a column at the east
+  # edge with a new output net and a held input net each, so the line ends on
+  # neighbouring buffers' pins met diagonally (3 sign-off markers on the
+  # top rebuilt at cffa2a5, runs/eco.rst). A buffer or inverter with one net
+  # to be routed has the net on its other pin routed too, clock nets aside.
+  set mates 0
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      set signals [lmap mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set mterm
+      }]
+      if {[llength $signals] != 2} continue
+      foreach other [$inst getITerms] {
+        set mate [$other getNet]
+        if {$mate eq "NULL" || [$mate getSigType] in {POWER GROUND CLOCK} || [dict exists $nets [$mate getName]]} continue
+        dict set nets [$mate getName] $mate
+        incr mates
+      }
+    }
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   grt::clear_route_guides
-  utl::info FLW 982 "[dict size $nets] nets on changed cells or moved pins lose their wires, every other net keeps its route"
+  utl::info FLW 982 "[dict size $nets] nets on changed cells or moved pins lose their wires ($mates of them on the other pin of a buffer), every other net keeps its route"
   return [dict size $nets]
 }
 

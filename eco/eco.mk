@@ -26,9 +26,29 @@ eco_route = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=
 	ECO_RESULTS=$(abspath $(strip $(1))) ECO_TOP_LAYER=$(strip $(2)) ECO_LAYER_ADJUSTMENTS='$(strip $(3))' $(strip $(4)) \
 	openroad -no_init -exit $(ECO_MK_DIR)/route.tcl > $(strip $(1))/logs/route.log 2>&1 || { tail -20 $(strip $(1))/logs/route.log; exit 1; }; \
 	if [ -f $(strip $(1))/eco_wires.txt ]; then FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) \
-	openroad -no_init -exit $(ECO_MK_DIR)/splice.tcl > $(strip $(1))/logs/splice.log 2>&1 || { tail -20 $(strip $(1))/logs/splice.log; exit 1; }; fi; \
+	openroad -no_init -exit $(ECO_MK_DIR)/splice.tcl > $(strip $(1))/logs/splice.log 2>&1 || { tail -20 $(strip $(1))/logs/splice.log; exit 1; }; \
+	$(call eco_check_rounds,$(1),$(4)); fi; \
 	if [ -f $(strip $(1))/eco_routed.odb ]; then FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) $(strip $(4)) \
 	openroad -no_init -exit $(ECO_MK_DIR)/finish.tcl > $(strip $(1))/logs/finish.log 2>&1 || { tail -20 $(strip $(1))/logs/finish.log; exit 1; }; fi
+
+# the router's rule check on the spliced database, and up to ECO_CHECK_ROUNDS
+# more scratch rounds for the nets at markers between new and held wires
+ECO_CHECK_ROUNDS ?= 3
+eco_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1)))
+eco_check_rounds = wires=$(abspath $(strip $(1)))/eco_wires.txt; \
+	for round in $$(seq 1 $$(($(ECO_CHECK_ROUNDS) + 1))); do \
+	  $(call eco_env,$(1)) ECO_CHECK_ROUND=$$round ECO_WIRES=$$wires openroad -no_init -exit $(ECO_MK_DIR)/route_check.tcl \
+	    > $(strip $(1))/logs/check_$$round.log 2>&1 || { tail -20 $(strip $(1))/logs/check_$$round.log; exit 1; }; \
+	  cat $(strip $(1))/reports/eco_check_$$round.txt; \
+	  [ -f $(strip $(1))/eco_reroute.odb ] || break; \
+	  [ $$round -le $(ECO_CHECK_ROUNDS) ] || { echo "rule-check markers left after $(ECO_CHECK_ROUNDS) more rounds"; rm $(strip $(1))/eco_reroute.odb; break; }; \
+	  wires=$(abspath $(strip $(1)))/eco_wires_$$((round + 1)).txt; \
+	  $(call eco_env,$(1)) $(strip $(2)) ECO_ROUTE_INPUT=$(abspath $(strip $(1)))/eco_reroute.odb ECO_WIRES=$$wires \
+	    ECO_ROUTE_BOXES=$(abspath $(strip $(1)))/eco_reroute_boxes.txt openroad -no_init -exit $(ECO_MK_DIR)/route.tcl \
+	    > $(strip $(1))/logs/route_$$((round + 1)).log 2>&1 || { tail -20 $(strip $(1))/logs/route_$$((round + 1)).log; exit 1; }; \
+	  $(call eco_env,$(1)) ECO_SPLICE_BASE=$(abspath $(strip $(1)))/eco_routed.odb ECO_WIRES=$$wires openroad -no_init -exit $(ECO_MK_DIR)/splice.tcl \
+	    > $(strip $(1))/logs/splice_$$((round + 1)).log 2>&1 || { tail -20 $(strip $(1))/logs/splice_$$((round + 1)).log; exit 1; }; \
+	done
 
 # threshold swaps for the last hold misses on the routed and extracted ECO
 # database, which change no wire
@@ -62,6 +82,7 @@ $(ECO_SLICE)/6_final.odb: $(ECO_BASE)/eamt_slice/6_final.odb constraints/eamt_sl
 
 $(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/6_final.odb
 	$(call eco_gds,eamt_slice,layout.mk,$(ECO_SLICE))
+	$(PYTHON) scripts/gds_timestamps.py $@
 
 $(ECO_SLICE)/final_views/eamt_slice.lef: $(ECO_SLICE)/6_final.gds $(FLOW_MK_DIR)/eamt_slice/views.tcl constraints/eamt_slice.sdc
 	@mkdir -p $(@D)/logs
@@ -78,7 +99,7 @@ eco-slice: $(ECO_SLICE)/final_views/eamt_slice.lef
 # repair to the ECO budgets with the ECO slice's views, route, fill, GDS
 ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt_slice.lef \
 	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl \
-	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl finish.tcl eamt_top/eco.tcl eamt_top/hold_swap.tcl)
+	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl route_check.tcl finish.tcl eamt_top/eco.tcl eamt_top/hold_swap.tcl)
 eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)
 eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held ECO_GAP_BLOCKAGES=1 ECO_HELD_KEEPOUT=1 ECO_SLICE_LEF=$(abspath $(ECO_SLICE)/final_views)/eamt_slice.lef \
@@ -98,6 +119,7 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP_INPUTS)
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_SLICE)/6_final.gds
 	$(call eco_gds,eamt_top,backend_config.mk,$(ECO_TOP),SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views) \
 		SLICE_GDS=$(abspath $(ECO_SLICE)/6_final.gds))
+	$(PYTHON) scripts/gds_timestamps.py $@
 
 eco-top: $(ECO_TOP)/6_final.gds
 

@@ -1,6 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 set results $::env(ECO_RESULTS)
-file delete -force $results/eco_routed.odb $results/eco_wires.txt
+# later rounds (eco/route_check.tcl) route from the spliced database
+set input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "$results/eco_placed.odb"}]
+set wires [expr {[info exists ::env(ECO_WIRES)] ? $::env(ECO_WIRES) : "$results/eco_wires.txt"}]
+file delete -force $wires
+if {$input eq "$results/eco_placed.odb"} {
+  file delete -force $results/eco_routed.odb
+}
 set_thread_count $::env(NUM_CORES)
 set route_mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "level"}]
 if {$route_mode eq "held" && ![info exists ::env(ECO_SCRATCH)]} {
@@ -14,7 +20,7 @@ if {$route_mode eq "held" && ![info exists ::env(ECO_SCRATCH)]} {
   # pin access. The routed nets' wires go back into the ECO database in a
   # session of its own (eco/splice.tcl), so that the database keeps its
   # hierarchy and everything else that DEF does not carry.
-  read_db $results/eco_placed.odb
+  read_db $input
   write_def $results/eco_scratch.def
   set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
   set lefs [list $lef_dir/[[ord::get_db_tech] getName].lef]
@@ -48,7 +54,7 @@ if {$route_mode eq "held"} {
   read_def $results/eco_scratch.def
   set ::scratch_block 1
 } else {
-  read_db $results/eco_placed.odb
+  read_db $input
 }
 read_corner_libraries {SS FF} $::env(ECO_LIBRARIES)
 read_functional_sdc $::env(ECO_SDC)
@@ -97,6 +103,24 @@ if {$route_mode eq "held"} {
   }
   utl::info FLW 976 "[llength $near_boxes] cells whose neighbouring nets are routed again"
   set held [hold_routed_nets $near_boxes]
+
+  # boxes of held nets over the last round's rule-check markers
+  if {[info exists ::env(ECO_ROUTE_BOXES)]} {
+    set channel [open $::env(ECO_ROUTE_BOXES)]
+    set count 0
+    foreach line [split [string trim [read $channel]] \n] {
+      if {$line eq ""} continue
+      lassign $line name layer x1 y1 x2 y2
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        error "box for $name, which is not a held net"
+      }
+      odb::dbSBox_create [lindex [$net getSWires] 0] [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr count
+    }
+    close $channel
+    utl::info FLW 971 "$count boxes on held nets at rule-check markers"
+  }
 } elseif {$route_mode eq "level"} {
   set cleared 0
   foreach net [$block getNets] {
@@ -352,7 +376,7 @@ close $channel
 if {$route_mode eq "held"} {
   # the scratch block's routed nets, for eco/splice.tcl; the held nets keep
   # their wires in the ECO database
-  write_routed_wires $results/eco_wires.txt
+  write_routed_wires $wires
   set channel [open $results/eco_held_nets.txt w]
   close $channel
 } else {

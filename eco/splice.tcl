@@ -4,10 +4,12 @@ source [file join [file dirname [info script]] common.tcl]
 # whose other nets keep the base revision's wires. A signal net that is left
 # without a wire stops the script.
 set results $::env(ECO_RESULTS)
-file delete -force $results/eco_routed.odb
-read_db $results/eco_placed.odb
+# the first round splices into the placed database, later ones into the
+# spliced one
+set base [expr {[info exists ::env(ECO_SPLICE_BASE)] ? $::env(ECO_SPLICE_BASE) : "$results/eco_placed.odb"}]
+read_db $base
 set block [ord::get_db_block]
-splice_wires $results/eco_wires.txt
+splice_wires [expr {[info exists ::env(ECO_WIRES)] ? $::env(ECO_WIRES) : "$results/eco_wires.txt"}]
 set open {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
