@@ -129,12 +129,8 @@ repair_design -max_wire_length 300
 # 81.5 ps, with 93.5 ps of hold slack at FF. The hold cells (the resizer's
 # hold* instances) on key paths that miss setup at SS are taken out, and
 # hold is repaired again as the base flow repairs after routing
-# (flow/eamt_top/route_repair.tcl): 28 ps more hold uncertainty at the
-# slices' clock pins for the slice view's short hold constraint, and a 5 ps
-# margin. Until 1892a27 the key inputs' minimum input delay was set 28 ps
-# early instead, which also shifted the top's own captures of the keys (the
-# u_counters event taps), so that hold cells for them went ahead of port
-# buffers that feed a slice too.
+# (flow/eamt_top/route_repair.tcl), with a 5 ps margin against slice views
+# that carry the slice's derates.
 set key_ports [get_ports {key*_valid key*_addr* key*_family key*_role key*_tag*}]
 set hold_cells {}
 foreach path [find_timing_paths -path_delay max -corner SS -from $key_ports -slack_max 0 \
@@ -188,14 +184,7 @@ utl::info FLW 980 "[llength $hold_cells] hold cells taken out of key paths that 
 # SS and 121 ps of slew at the port). The repair therefore sizes to a 50 ps
 # setup margin.
 repair_timing -setup -setup_margin 50 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-set slice_clocks [get_pins u_slice*/clk]
-if {[llength $slice_clocks] != 4} {
-  error "expected the clock pins of four slices, found [llength $slice_clocks]"
-}
-# the SDC's 8 ps and the view's 28
-set_clock_uncertainty -hold [expr {8 + 28}] $slice_clocks
 repair_timing -hold -hold_margin 5 -skip_gate_cloning -skip_pin_swap
-unset_clock_uncertainty -hold $slice_clocks
 place_changes $start
 
 restore_dont_touch $marks

@@ -62,42 +62,12 @@ proc repair_round {round} {
   }
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
-  # Flat timing through both levels reads the hold of the key inputs worse
-  # at FF than this analysis with the slice's views: key1_addr[7] into
-  # u_slice1 at -3.7 ps flat on the 2d61794 run, and, with these inputs
-  # repaired 8 ps early, key0_addr[7] into u_slice0 at -5.8 ps flat on the
-  # top of 74a4a46's flow. There the slice's FF view gives key_addr[7] a hold
-  # constraint of 131.4 ps (falling), where the flat path needs 157.9 ps from
-  # the slice's clock pin (capture clock 200.4 ps, data 48.7 ps, hold 6.2 ps
-  # inside the slice): the view is 26.5 ps short, which the derates of its
-  # clock path and the slew at its clock pin may explain; this is not
-  # settled. The captures inside the slices are therefore repaired with 28 ps
-  # more hold uncertainty at the slices' clock pins (the 26.5 ps and a little
-  # more), and the SDC is then read again.
-  # Until 851db25 the key inputs' minimum input delay was set 28 ps early
-  # instead. That shifted the top's own captures of the keys too: on the
-  # clean make signoff at 851db25, key1_valid's port buffer also drives
-  # u_counters/_08310_ into u_counters/slice[1].event_tap[0], whose hold at
-  # FF was 2.1 ps short of the 5 ps margin only by those 28 ps, so this
-  # repair put HB4xp67 hold4819 ahead of the port buffer, where it delays
-  # u_slice1's key_valid as well. Sign-off read 97.1 ps of hold slack at FF
-  # on that slice pin and 63.7 ps on the counter, and flat timing missed SS
-  # setup by 2.1 ps on the same input (runs/top_backend.rst).
-  set slice_clocks [get_pins u_slice*/clk]
-  if {[llength $slice_clocks] != 4} {
-    error "expected the clock pins of four slices, found [llength $slice_clocks]"
-  }
-  set_clock_uncertainty -hold [expr {8 + 28}] $slice_clocks
+  # The slice views carry the slice's own derates in their input constraints
+  # (flow/eamt_slice/views.tcl), so the captures inside the slices need no
+  # more hold uncertainty than the SDC's. Until they did, the slices' clock
+  # pins took 28 ps more for the derate that the views left out.
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-  unset_clock_uncertainty -hold $slice_clocks
-  # at the global level, where the SDC and the sign-off helpers it reads
-  # keep their variables
-  uplevel #0 {
-    source $::env(TOP_SDC_FILE)
-    set_false_path -from [get_ports {scan_en test_mode}]
-  }
 
   # Only new and resized cells are placed: every other cell is locked.
   set changed {}
