@@ -2,7 +2,7 @@ PYTHON ?= python3
 JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all check cases model model-test reset-xcheck reset-xcheck-bad vt-share vt-share-bad
+.PHONY: all check stage-hashes stage-hashes-bad cases model model-test reset-xcheck reset-xcheck-bad vt-share vt-share-bad
 
 all: check
 
@@ -30,6 +30,13 @@ vt-share-bad:
 
 check:
 	bash scripts/ci_check.sh
+
+# hashes of every stage's results in build/, to compare two builds
+stage-hashes:
+	bash scripts/stage_hashes.sh build build/stage_hashes.txt
+
+stage-hashes-bad:
+	bash tests/stage_hashes_fails.sh
 
 include flow/flow.mk
 include flow/eamt_top/top.mk

@@ -33,6 +33,7 @@ step top_function signoff run signoff/eamt_top.toml --only lock,design,bench,cov
 step slice_place make slice-place
 step floorplan_check make floorplan-check
 step floorplan_check_fails_on_bad_input make floorplan-check-bad
+step stage_hashes_fail_on_bad_input make stage-hashes-bad
 step slice_early signoff run signoff/eamt_slice.toml --early build/flow/eamt_slice/3_place.odb --out build/ci/early_slice
 step top_synth make top-synth
 step top_early signoff run signoff/eamt_top.toml --early build/flow/eamt_top/1_synth.v --out build/ci/early_top

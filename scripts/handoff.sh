@@ -24,6 +24,14 @@ take() {
   fi
 }
 
+# sign-off's SPEF without its date, so that a rebuild gives the same sums
+take_spef() {
+  take "$1" "$2"
+  if [ -s "$out/$2" ]; then
+    sed -i '1,20s/^\*DATE .*/*DATE ""/' "$out/$2"
+  fi
+}
+
 # handoff_views.tcl in a session of its own; a failed session is a miss
 views() {
   local log=$1
@@ -50,7 +58,7 @@ for revision in "base ${FLOW_BUILD:-build/flow} '' constraints/eamt_top.sdc" "ec
   take "$signed/layout/final.v" "$name/eamt_slice/eamt_slice.v"
   take "$slice/final_views/eamt_slice.lef" "$name/eamt_slice/eamt_slice.lef"
   for corner in SS FF TT; do
-    take "$signed/parasitics/$corner.spef" "$name/eamt_slice/eamt_slice_$corner.spef"
+    take_spef "$signed/parasitics/$corner.spef" "$name/eamt_slice/eamt_slice_$corner.spef"
     take "$slice/final_views/eamt_slice_$corner.lib" "$name/eamt_slice/eamt_slice_$corner.lib"
   done
   for mode in func shift; do
@@ -67,7 +75,7 @@ for revision in "base ${FLOW_BUILD:-build/flow} '' constraints/eamt_top.sdc" "ec
   take "$signed/layout/final.v" "$name/eamt_top/eamt_top.v"
   libs="$srams $slice/final_views/eamt_slice_%CORNER%.lib"
   for corner in SS FF TT; do
-    take "$signed/parasitics/$corner.spef" "$name/eamt_top/eamt_top_$corner.spef"
+    take_spef "$signed/parasitics/$corner.spef" "$name/eamt_top/eamt_top_$corner.spef"
     views "$work/eamt_top/views_$corner.log" HANDOFF_LEVEL=eamt_top HANDOFF_DB="$top/6_final.odb" \
       HANDOFF_SPEF="$signed/parasitics/$corner.spef" HANDOFF_SDC=$top_sdc HANDOFF_CORNER=$corner \
       HANDOFF_OUT="$work/eamt_top" HANDOFF_LIBS="$libs"

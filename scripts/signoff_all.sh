@@ -149,6 +149,9 @@ now flat_timing_eco "eco_slice eco_top ~eco_slice_signoff ~eco_top_signoff" make
 now handoff "slice_route top_route eco_slice eco_top ~slice_signoff ~top_signoff ~eco_slice_signoff ~eco_top_signoff" make handoff
 wait
 
+# hashes of every stage's results, to compare two builds
+now stage_hashes "~handoff" bash scripts/stage_hashes.sh "$(dirname "$flow")" $results/stage_hashes.txt
+
 echo
 failed=()
 for name in "${order[@]}"; do

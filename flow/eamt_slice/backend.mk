@@ -36,6 +36,7 @@ $(SLICE)/6_final.gds: $(SLICE)/5_1_grt.odb $(addprefix $(SLICE_FLOW)/,net_names.
 	  openroad -no_init -exit $(SLICE_FLOW)/eco.tcl > $(SLICE)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(SLICE)/logs/6_eco.log; exit 1; }
 	$(call orfs_slice,do-gds)
+	$(PYTHON) scripts/gds_timestamps.py $@
 
 # timing at both corners from the extracted parasitics, and pictures
 $(SLICE)/reports/6_final_timing.rpt: $(SLICE)/6_final.gds $(addprefix $(SLICE_FLOW)/,final_timing.tcl picture.tcl)

@@ -73,6 +73,7 @@ top-route-repair: $(TOP_RESULTS)/5_2_route.odb
 # fill cells, final database, netlist and parasitics, GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_2_route.odb
 	$(call orfs_top_backend,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	$(PYTHON) scripts/gds_timestamps.py $@
 
 # timing at both corners from the extracted parasitics, and pictures
 $(TOP_RESULTS)/reports/6_final_timing.rpt: $(TOP_RESULTS)/6_final.gds \
