@@ -59,7 +59,7 @@ top-drt: $(TOP_RESULTS)/5_2_route_drt.odb
 
 # repair on the routed database with extracted parasitics, then incremental
 # global routing of the nets that it changed and detailed routing again
-$(TOP_RESULTS)/5_2_route_repaired.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(addprefix $(TOP_BACKEND)/,route_repair.tcl route.tcl strips.tcl)
+$(TOP_RESULTS)/5_2_route_repaired.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(addprefix $(TOP_BACKEND)/,route_repair.tcl route_extract.tcl route.tcl strips.tcl)
 	$(call orfs_top_backend,run RUN_SCRIPT=$(abspath $(TOP_BACKEND)/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair)
 	grep "FLW-0980\|detailed route:\|repair after routing:" $(TOP_RESULTS)/logs/5_2_route_repair.log
 
