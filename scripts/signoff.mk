@@ -1,7 +1,8 @@
 FLOW_BUILD ?= build/flow
 POWER_SOURCES ?= signoff/eamt_slice.sources.toml
 
-.PHONY: signoff signoff-eco handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad
+.PHONY: signoff signoff-eco handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad \
+	pictures
 
 # every level to GDS, both sign-off runs and the own checks; takes hours
 signoff:
@@ -43,3 +44,21 @@ power-sources:
 power-sources-bad:
 	POWER_TOP_DB=$(FLOW_BUILD)/eamt_top/2_floorplan.odb POWER_SLICE_DB=$(FLOW_BUILD)/eamt_slice/6_final.odb \
 	  bash tests/power_sources_fails.sh
+
+# layout pictures of both revisions' routed levels. They run in a session with
+# the GUI, which the highlights need, and -exit, without which a Tcl error
+# leaves that session waiting. The ECO top also gets its result routes on M6
+# and M7 and the result repeaters of the channel below u_slice3 beside the
+# output buffers on M2 to M4.
+PICTURES ?= build/pictures
+
+picture = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath $(FLOW_MK_DIR)) PICTURE_DB=$(1) PICTURE_NAME=$(PICTURES)/$(2) \
+	PICTURE_WINDOWS='$(3)' openroad -gui -exit -no_init -no_splash -threads $(NUM_CORES) $(FLOW_MK_DIR)/pictures.tcl \
+	> $(PICTURES)/logs/$(2).log 2>&1 || { tail -20 $(PICTURES)/logs/$(2).log; exit 1; }
+
+pictures:
+	@mkdir -p $(PICTURES)/logs
+	$(call picture,$(FLOW_BUILD)/eamt_slice/6_final.odb,eamt_slice_routed)
+	$(call picture,$(FLOW_BUILD)/eamt_top/6_final.odb,eamt_top_routed)
+	$(call picture,$(ECO_BUILD)/eamt_slice/6_final.odb,eamt_slice_eco)
+	$(call picture,$(ECO_BUILD)/eamt_top/6_final.odb,eamt_top_eco,results die {M6 V6 M7} repeaters {190 410 210 450} {M2 V2 M3 V3 M4})

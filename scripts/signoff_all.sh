@@ -13,7 +13,7 @@ log=$results/steps
 # "eco") runs the ECO revision's steps again on the base revision's results
 # of the last `make signoff`, whose step verdicts it reads.
 part=${1:-all}
-eco_steps="eco_slice eco_slice_signoff eco_top eco_top_signoff eco_count flat_timing_eco handoff"
+eco_steps="eco_slice eco_slice_signoff eco_top eco_top_signoff eco_count flat_timing_eco handoff pictures"
 # the own checks read what the sign-off runs leave, so nothing of an earlier run may stay
 if [ "$part" = all ]; then
   rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
@@ -147,6 +147,9 @@ now flat_timing_eco "eco_slice eco_top ~eco_slice_signoff ~eco_top_signoff" make
 
 # hand-off views of both revisions, as their sign-off runs judged them
 now handoff "slice_route top_route eco_slice eco_top ~slice_signoff ~top_signoff ~eco_slice_signoff ~eco_top_signoff" make handoff
+
+# layout pictures of both revisions into build/pictures
+now pictures "slice_route top_route eco_slice eco_top" make pictures
 wait
 
 # hashes of every stage's results, to compare two builds
