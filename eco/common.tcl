@@ -776,32 +776,42 @@ proc release_held_nets {held} {
 
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net next to the change that was not touched. Its wires are taken out
-# too and the router runs again.
+# too and the router runs again. The error that detailed_route raises holds
+# only the message ID, so the router's own lines are captured to find the
+# pins.
 proc route_details {arguments} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set lines [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
     set cleared 0
-    foreach word [regexp -all -inline {[^\s()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $lines] {
+      if {[string match PIN/* $name]} {
+        set term [$block findBTerm [string range $name 4 end]]
+      } else {
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} {
+          set term [$block findITerm [string map {[ \\[ ] \\]} $name]]
         }
       }
+      if {$term eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
       }
     }
     if {!$cleared} {
-      error "detailed route stopped and no net of its message was found: $message"
+      error "detailed route stopped on a pin without access, and no routed net of a pin that it names was found"
     }
     utl::warn FLW 983 "detailed route stopped on a pin without access, attempt $attempt: wires of $cleared nets taken out"
   }

@@ -257,36 +257,46 @@ proc tidy_port_names {} {
 
 # The detailed route after the top's repair and threshold swaps, tried again
 # when the router stops on a pin without access point (DRT-1231): the wires
-# of the nets that its message names are taken out and the route runs again,
-# at most three times. The clean `make signoff` at 105ee5b stopped on such a
-# pin in the route after the stronger-driver swaps (a flop's scan enable
-# beside a resized driver). Any other error, or a message that names no net
-# of the block, stops the script.
+# of the nets of the pins that it names are taken out and the route runs
+# again, at most three times. The clean `make signoff` at 105ee5b stopped on
+# such a pin in the route after the stronger-driver swaps (a flop's scan
+# enable beside a resized driver). The error that detailed_route raises holds
+# only the message ID, so the router's own lines are captured to find the
+# pins. Any other error, or a stop on pins whose nets hold no wires, stops
+# the script.
 proc route_retrying {arguments} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set lines [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
     set cleared 0
-    foreach word [regexp -all -inline {[^\s()]+} $message] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $lines] {
+      if {[string match PIN/* $name]} {
+        set term [$block findBTerm [string range $name 4 end]]
+      } else {
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} {
+          set term [$block findITerm [string map {[ \\[ ] \\]} $name]]
         }
       }
+      if {$term eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
       }
     }
     if {!$cleared} {
-      error "detailed route stopped and no net of its message was found: $message"
+      error "detailed route stopped on a pin without access, and no routed net of a pin that it names was found"
     }
     utl::warn FLW 996 "detailed route stopped on a pin without access, attempt $attempt: wires of $cleared nets taken out"
   }
