@@ -63,6 +63,18 @@ proc event_tap_cells {flop} {
   return $cells
 }
 
+# Instances in name order, each once. Sorted as they stand, the handles sort
+# by their addresses, which change from run to run: two builds at 432a98c
+# then gave the table-write groups their members in other orders, and
+# detailed placement placed the top differently from there on.
+proc unique_by_name {instances} {
+  set named [dict create]
+  foreach inst $instances {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # the counters' event taps by slice and event: 0 keys accepted, 1 to 4
 # result codes and hairpins, 5 write slots
 set taps {}
@@ -108,7 +120,7 @@ foreach slice [instances_of_master eamt_slice] {
   # the counter's write-slot tap samples the stage, so it goes with it
   regexp {([0-9])$} [$slice getName] -> index
   lappend cells {*}[event_tap_cells [dict get $taps $index 5]]
-  set cells [lsort -unique $cells]
+  set cells [unique_by_name $cells]
 
   # Channel below the slice, outside the halos, as wide as the slice's tw
   # pins. Its top row stays empty, since its VSS rail has no via from M5
@@ -143,7 +155,7 @@ dict for {index events} $taps {
     lappend free {*}[event_tap_cells $flop]
   }
 }
-set free [lsort -unique $free]
+set free [unique_by_name $free]
 
 # The staging SRAMs join the group. The placer counts only the group's own
 # fixed cells as taken inside a region: without them it spread cells over the
