@@ -572,6 +572,46 @@ the die.
      - 0 markers; 3 routing
      - 209.736 x 574.56
      - eco.rst
+   * - two builds at 432a98c from copies of the 851db25 slice, side by side (8 threads), against the 851db25 clean build: slice the same at every stage; top the same up to resizing, detailed placement apart (group order), mended at a84e695
+     - both
+     - slice final, top global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - repeatability.rst
+   * - rule check after the splice on the relC ECO (b0c383e's check): 3, 1 and 0 markers between new and held wires in three checks; its sign-off failed only on the emptied pending row (30 passed, setup +24.9 ps, hold +4.9 ps); ``--only routing`` PASS without the row
+     - top, ECO
+     - ECO route, sign-off run
+     - +24.9
+     -
+     - +4.9 (FF)
+     - 0 (ECO router)
+     - 0 markers; 0 routing
+     - 209.736 x 574.56
+     - eco.rst
+   * - repair after routing on the changed nets only (95fc088's script, 4 threads) on the relC top's first detailed route
+     - top
+     - repair after routing, threshold swaps
+     - +27.0
+     -
+     - +5.3 (FF)
+     - 0
+     - 0 (router)
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - slice views with the slice's derates (a4957af's script) on the relC slice, compared with flat timing
+     - slice views
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice_views.rst
    * - testbench and mutants
      - both
      - RTL
@@ -584,8 +624,13 @@ the die.
      - function.rst
 
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
-slice and top, from the flow's picture scripts, scaled down;
-``eamt_slice_routed.png`` and ``eamt_top_routed.png`` are the routed slice and top,
-from ``save_image``; the top's is the base top rebuilt at cffa2a5 from its
-repair after routing (reports/6_final_layout.png of that run), scaled to 360
-pixels wide by scripts/scale_picture.py.
+slice and top, from the flow's picture scripts, scaled down. The others come
+from ``make pictures`` (flow/pictures.tcl) on the relC build, 1,600 pixels
+along the longer side: ``eamt_top_routed.png`` is the base top rebuilt at
+cffa2a5, ``eamt_slice_routed.png`` and ``eamt_slice_eco.png`` the slice of
+851db25's build and its ECO, ``eamt_top_eco.png`` the top's ECO on that base
+(before the rule check of b0c383e) with the result repeaters in yellow and the
+output buffers in cyan, ``eamt_top_eco_results.png`` the same on M6 and M7
+alone, and ``eamt_top_eco_repeaters.png`` a 20 by 40 um window at x = 190 to
+210 um, y = 410 to 450 um on M2 to M4, where the repeaters of the channel below
+``u_slice3`` meet the output-buffer column.

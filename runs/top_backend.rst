@@ -823,3 +823,63 @@ The worst flat path at SS is now a broadcast stage into
 reported paths. The slice's sign-off run in the same clone (at 1892a27)
 gave the figures of the 851db25 build again (setup +32.3 ps, hold +2.1 ps,
 43.48 mW, SIGNOFF PASS with 27 passed).
+
+Repair after routing on the changed nets only
+---------------------------------------------
+
+Until 95fc088 each round of the top's repair after routing took every
+net's wire out and routed the whole top again, so the rounds moved setup
+and slew both ways. Routing only the changed nets had once left 344,754
+violations at 90% of the router's first pass. The cause was the extraction
+in the same session: ``extract_parasitics`` rewrites every routed wire of
+the block it reads, drops the router's patches and leaves zero-length
+segments (257,373 path entries before, 13,070 after, and all 19,821 patch
+rectangles gone on the first detailed route), and the next detailed route
+took the kept wires as they stood. Reproduced with the installed OpenROAD:
+
+.. code-block:: text
+
+   Completing 90% with 393512 violations.
+   Completing 100% with 409757 violations.
+   Error: checkConnectivity break, net key2_addr[45]
+   Segmentation fault
+
+Extraction now runs in a session of its own on the written database
+(flow/eamt_top/route_extract.tcl), and a round takes out only the wires of
+new nets, of nets whose pins changed, and of nets on new, resized or moved
+cells; ``global_route -end_incremental`` gives them guides and the
+detailed router routes them over the other wires. Both scripts ran on the
+first detailed route of the relC build's top (inputs as at cffa2a5), the
+new one at 4 threads with the 28 ps of hold uncertainty of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - every net routed again (relC's own run, 8 threads)
+     - changed nets only (95fc088's script)
+   * - before round 1
+     - setup +37.1 ps, hold -1.0 ps, 20 slew pins
+     - the same
+   * - round 1
+     - 489 cells, 12,581 nets, 0 violations: +24.1 ps, +4.8 ps, 21 pins
+     - 489 cells, 978 nets, 0 violations: +36.7 ps, +5.3 ps, 44 pins
+   * - round 2
+     - 186 cells, 13,313 nets: +63.4 ps, +5.3 ps, 40 pins
+     - 164 cells, 395 nets: +29.4 ps, +5.3 ps, 29 pins
+   * - round 3
+     - 46 cells, 13,617 nets: +41.4 ps, +4.9 ps, 8 pins
+     - 32 cells, 92 nets: +27.0 ps, +5.3 ps, 2 pins
+   * - stage
+     - about 47 minutes
+     - 40 minutes
+
+Each round's detailed route ended with no violation and no antenna
+violation. The threshold swaps after it mended the 2 slew pins left
+(336.6 and 336.4 ps against 320) with one cell, at setup +27.0 ps and hold
++5.3 ps. Most of a round's time is the router's first two passes, which
+sweep the whole die however few nets are open. In rounds 2 and 3, 72 and
+28 nets outside the selection also had no wire before the detailed route
+and were routed; what took their wires out was not found. Sign-off, flat
+timing and the later stages did not run on this result; the build below
+runs them with the final scripts.

@@ -1,0 +1,73 @@
+Repeatability of the build
+==========================
+
+Two clean builds at 8 threads from the same flow files (68a4216 and
+e9f10ff) ended at top setup +17.6 and +24.4 ps at sign-off. To find the
+first stage whose result differs, builds of the same inputs were compared
+stage by stage. A database's bytes are not a fair measure: the slice's
+global-route database of two builds differed by 28 bytes in length while
+their DEF and route guides were identical. Each stage's database is
+therefore compared by the DEF that OpenROAD writes from it, a SPEF without
+its date line, and every other file by its bytes (scripts/stage_hashes.sh,
+``make stage-hashes``, also the last step of ``make signoff``).
+
+The slice
+---------
+
+The slice of the clean ``make signoff`` at 851db25 and two builds at
+432a98c (copies of that build's slice folder, run again side by side at 8
+threads, since the stamps of 851db25 held the checkout's path) gave the
+same DEF at every stage from synthesis to the final database, and the same
+final netlist:
+
+.. code-block:: text
+
+   stage            851db25 clean     432a98c, first    432a98c, second
+   5_route.odb      aeb328741734      aeb328741734      aeb328741734
+   6_final.odb      f8ef6ea93a87      f8ef6ea93a87      f8ef6ea93a87
+   6_final.v        8c69cc64edd9      8c69cc64edd9      8c69cc64edd9
+
+The top
+-------
+
+The top of the first 432a98c build against the top of the 851db25 clean
+build, whose inputs up to the first detailed route have the same content
+(DEF hashes, whole file and COMPONENTS section alone):
+
+.. code-block:: text
+
+   stage                   851db25 clean   432a98c         COMPONENTS alike
+   1_synth                 b21fbf6933ba    b21fbf6933ba    yes
+   2_floorplan             e08586594fcb    e08586594fcb    yes
+   3_1_place_gp_skip_io    e08586594fcb    e08586594fcb    yes
+   3_2_place_iop           e08586594fcb    e08586594fcb    yes
+   3_3_place_gp            12bb23bda6a3    d1d3bcbb1587    yes (GROUPS differ)
+   3_4_place_resized       4d474b36f495    4a83de314831    yes (GROUPS differ)
+   3_5_place_dp            65c109dcc7ce    786dbc2b5b4e    no: 7,026 components moved
+   4_cts                   4852ef974181    166378d855ac    no
+   5_1_grt                 2e2be1e6e325    a2810e9e753a    no
+
+The synthesis netlist was the same (1_2_yosys.v). After global placement
+every cell stood in the same place, and the DEF differed only in the
+GROUPS section: the table-write stage groups beside the slices
+(``u_slice0_tw_stage`` and its siblings) held the same 923 members in
+another order. From detailed placement on, the placement differed. The
+groups are made in flow/eamt_top/fences.tcl, which sorted the instances
+with ``lsort -unique`` on their handles; a handle's text is the object's
+address, which changes from run to run, so the order followed the heap.
+The legalizer takes a group's members in that order. a84e695 takes them in
+name order instead. No other sort or array in the flow's scripts is
+keyed by a handle (the other ``lsort`` calls sort by coordinates or names,
+and ties keep their input order).
+
+Time stamps
+-----------
+
+KLayout writes the date of writing into every GDS's BGNLIB and BGNSTR
+records, so the slice's GDS of two builds differed although the slice
+repeated. scripts/gds_timestamps.py clears those dates in place after every
+GDS of the flow and the ECO is written (the bytes that KLayout writes with
+``gds2_write_timestamps`` off), and the hand-off takes sign-off's SPEF with
+its ``*DATE`` line emptied; tests/stage_hashes_fails.sh shows the date step
+stopping on a truncated stream and the stage hashes failing on a folder
+without results.

@@ -8,7 +8,7 @@ hairpins re-entered once. Shared top logic (`eamt_top`) stages table batches fro
 an APB port and swaps them into all four slices in one cycle. The design is
 116,202 cells and 42 SRAMs in ASAP7 at 1.0 GHz.
 
-<img src="runs/eamt_top_routed.png" alt="routed eamt_top: four slices in a column over the top logic strip" width="120"> <img src="runs/eamt_slice_routed.png" alt="routed eamt_slice" width="360">
+<img src="runs/eamt_top_routed.png" alt="routed eamt_top: four slices in a column over the top logic strip" width="240"> <img src="runs/eamt_slice_routed.png" alt="routed eamt_slice" width="360">
 
 ## Release 1.0
 
@@ -56,6 +56,24 @@ stand listed after the attempts of runs/eco.rst, with their best figures.
 
 In the release clone `lock` is not applicable (the locked limits lie outside
 the clone); it passes in this checkout and in CI (`make check`).
+
+## Toward release 1.1
+
+The changes since 432a98c aim at both revisions signing off from one clean
+`make signoff` whose results repeat. Each was judged on the relC build (a
+copy of the 851db25 clean build with the top rebuilt at cffa2a5, the
+figures of the next section) or on the test builds named below. No clean
+`make signoff` has run on them yet, so none of this is signed off.
+
+| commit | change | figures (run) |
+|---|---|---|
+| b0c383e | the top ECO's route: the router's own rule check on the spliced database and up to three more scratch rounds for new nets at markers against held wires, each held net with a box of its own over the marker; a buffer with one net to be routed has the net on its other pin routed too (runs/eco.rst, Rule check after the splice) | on the relC ECO: the check found the 3 markers that sign-off had reported, one more round left 1 and a second none; sign-off of that ECO then failed only on its pending row, which had nothing left under it (30 passed, setup +24.9 ps, hold +4.9 ps, no DRC marker), and `--only routing` passed with the row removed |
+| a4957af | slice views with the slice's derates in their setup and hold constraints; the 28 ps of hold uncertainty at the slices' clock pins taken out of the top's repair and ECO (runs/slice_views.rst) | relC slice: +10.8 to +20.8 ps on the FF constraints; top key hold at FF within -2.5 to +0.2 ps of flat timing per pin (the old views were +9.4 to +14.5 ps optimistic) |
+| 95fc088 | the top's repair after routing routes only the nets that a round changed, and extracts in a session of its own (runs/top_backend.rst, Repair after routing on the changed nets only) | relC top, 4 threads, with the 28 ps of cffa2a5: rounds at +36.7, +29.4, +27.0 ps and 44, 29, 2 slew pins, 0 router violations each, 40 minutes (the full re-route: +24.1, +63.4, +41.4 ps and 21, 40, 8 pins) |
+| a84e695 | the top's fences take their instances in name order: sorted as handles, the table-write groups' order followed the heap, and detailed placement differed from there (runs/repeatability.rst) | two builds of the top at 432a98c: the same DEF up to resizing, 7,026 components apart after detailed placement; the slice the same at every stage in three builds |
+| 30731b7 | GDS dates cleared after every GDS is written, the hand-off's SPEF without its date, stage hashes as the last step of `make signoff` (`make stage-hashes`) | `make stage-hashes-bad` in CI |
+| ea41d62 | the DRT-1231 retry reads the pins from the router's own lines | not provoked: seven kinds of change on a routed gcd stopped on other errors or routed clean, so the retry is untested |
+| b5b4b24 | `make pictures`, also a step of `make signoff` | the pictures under runs/ |
 
 ## Since release 1.0: the top's ECO with the other nets held
 
@@ -209,71 +227,59 @@ ECO (`make eco-count-bad`) and the hand-off (`make handoff-bad`). Coverage and
 mutants run in CI. The review of the closure changes is in
 doc/design_review.rst (C1 to C8).
 
-Open, each with its figure and cause in signoff/pending and runs/eco.rst:
+Open (signoff/pending is empty since the rule check of b0c383e):
 
-- the top's ECO revision. Release 1.0's ECO (06b2cf7, whole-level route)
-  missed setup by 16.9 ps at SS on broadcast stage nets and by 15.7 ps on
-  `u_slice0`'s results, had 79 pins over the slew limit, and its flat timing
-  missed by 25.5 ps with insertion and skew moved from the base's. The held
-  route since then keeps the stage nets and the clock as the base has them;
-  its routing and DRC misses, M3 corner and end-of-line violations between
-  new and held wires that the router does not see (16 and 7 at 105ee5b),
-  fell to 4 and 0 with the keep-out boxes of 5778f00 (851db25's build) and
-  to 3 and 0 on the top rebuilt at cffa2a5, after three attempts
-  against that cause (the held route alone, letting the neighbours go, and
-  the boxes). That ECO is SIGNOFF OPEN (28 passed, routing its only open
-  item), so it is not signed off;
+- the top's ECO revision is not signed off. Release 1.0's ECO (06b2cf7,
+  whole-level route) missed setup and slew; the held route since then left
+  corner-spacing markers between new and held wires (16 at 105ee5b, 4 at
+  851db25, 3 on the top rebuilt at cffa2a5). With the rule check after the
+  splice (b0c383e) the relC ECO's markers went, and its sign-off failed
+  only on the pending row that had nothing left under it; the ECO with the
+  buffer rule of b0c383e, run whole, and a sign-off of a whole build with
+  all the changes above have not been judged by sign-off;
 - no single `make signoff` run has passed both revisions: at e9f10ff its top
-  ECO was stopped by hand, at 34edc8b 18 of 20 steps passed (flat timing of
-  the base -0.8 ps and of the ECO -23.2 ps at SS), at 105ee5b the top's
-  route stopped with DRT-1231 (runs/top_backend.rst, Two more clean-checkout
-  runs), and at 851db25 the base's flat timing missed by 2.1 ps at SS and
-  the top's ECO missed setup by 8.5 ps (section above). The results of the
-  top rebuilt at cffa2a5 come from a copy of the 851db25 build run stage by
-  stage, not from a clean `make signoff`, and none has run at cffa2a5 or
-  later;
-- `--release` of the top's ECO revision on the cffa2a5 results was not run
-  (the three other levels and revisions passed).
+  ECO was stopped by hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the
+  top's route stopped with DRT-1231, at 851db25 the base's flat timing missed
+  by 2.1 ps and the top's ECO by 8.5 ps, and at 432a98c (run outside this
+  checkout) 19 of 20 passed, the top's ECO failing on one M3 corner-spacing
+  marker. None has run at b0c383e or later, so release 1.1 is not made and
+  not tagged;
+- two builds with the same stage hashes and hand-off sums: the slice
+  repeated in three builds and the top's cause is mended (a84e695), but two
+  whole builds at the mended commit have not been compared;
+- `--release` of the top's ECO revision has not passed on any build.
 
 Weaknesses found and not yet mended:
 
-- the slice's views hold no derate, so the slice's 5% OCV is not in them,
-  and the top reads the slices' key hold constraints about 26 ps short at
-  FF; the top's repair after routing and its ECO cover that with 28 ps more
-  hold uncertainty at the slices' clock pins (since 1892a27 and 62a5963).
-  Until then they set the key inputs' minimum input delay 28 ps early, which
-  also repaired the top's own captures of the keys (the counters' event
-  taps) and put hold cells ahead of port buffers that feed a slice too.
-  Three of the five clean builds up to 851db25 missed flat timing at SS by
-  0.8 to 3.4 ps on key inputs behind such chains of hold cells; the cause
-  was read on the 851db25 build only (runs/top_backend.rst, Hold cells for
-  the top's own key captures), and only that build's top has been rebuilt
-  with the change;
-- the top's repair after routing routes every net again in each of its up to
-  three rounds, and the later rounds move setup and slew both ways (at
-  cffa2a5: 24.1, 63.4 and 41.4 ps of setup, 21, 40 and 8 slew pins);
-- the top's flow does not repeat exactly at a fixed thread count on this
-  machine: two clean builds at 8 threads from the same flow files (68a4216
-  and e9f10ff) ended at top setup +17.6 and +24.4 ps at sign-off, and at
-  flat setup -3.4 and +5.9 ps;
+- the slice's views are timed with no slew at their pins, and their
+  clock-to-output arcs come from the latest arrival only, so the top reads
+  result hold 15.5 to 27.6 ps and `key_ready` hold 84 to 129 ps optimistic;
+  only flat timing judges those paths (runs/slice_views.rst). The placed
+  slice's views, used by a top started early, still hold no derate;
+- the 28 ps of hold uncertainty at the slices' clock pins is out of the
+  top's repair and ECO since a4957af on the figures of one build; no top has
+  been routed and signed off without it yet;
+- in the top's repair after routing, the later rounds found 72 and 28 nets
+  without wires outside the selection, which were routed; what took their
+  wires out is not known, and setup ended at +27.0 ps against +41.4 ps with
+  the full re-route on the same input;
 - the detailed router does not check a new wire's end-of-line and corner
-  spacing rules against the held nets' special shapes, so the top's ECO
-  route reports no violation where sign-off finds some (runs/eco.rst).
-  Keep-out boxes at the held line ends (5778f00) took sign-off's markers
-  from 16 routing and 7 DRC to 4 and 0 (851db25's build) and 3 and 0 (the
-  top rebuilt at cffa2a5); those left are corner to corner with a line end
-  on the next track, which a box could cover only by closing that track;
+  spacing rules against the held nets' special shapes; the rule check
+  after the splice and the keep-out boxes catch what it leaves, each round
+  costing a scratch route;
 - the held route needs a block read from DEF in a session of its own: held
   in the ECO database's own session, the detailed router crashed (signal 6
   twice, signal 11 once);
-- the base flow's detailed routes after the top's repair and threshold swaps
-  stopped once on DRT-1231 (a pin without access point), in the clean
-  `make signoff` at 105ee5b; since 851db25 they go again with the wires of
-  the named nets taken out (`route_retrying`, flow/backend.tcl), but no run
-  has needed that yet, so whether it mends the stop is not known;
-- a copied build folder was rebuilt from synthesis until b1274dc, since the
-  stages' stamps held the checkout's absolute path; the copy of the 851db25
-  build was therefore run stage by stage with make's recipes, not by make.
+- the detailed-route retry on DRT-1231 (`route_retrying`, flow/backend.tcl,
+  and `route_details` in the ECO) first looked for the pin in the error that
+  `detailed_route` raises, which holds only the message ID, so it could
+  never have taken a net out; it now reads the pins from the router's own
+  lines, but no run has stopped on DRT-1231 since 105ee5b and the stop could
+  not be provoked on a routed gcd, so it is untested;
+- a build folder copied into another checkout reruns every stage whose
+  prerequisites are files rather than stamps, since the checkout's files are
+  newer; test builds from copies rewrote those stamps or set one time on
+  every file, as runs/repeatability.rst says.
 
 ## Building
 
@@ -290,9 +296,11 @@ Verilog, KLayout and Python 3. `make model` also needs rumur.
 | `make slice-route`, `make slice-final-views` | the slice's clock tree, routing, name and slew steps on the routed database, GDS, final timing and picture; its LEF and Liberty views |
 | `make top-route` | the top's clock tree, routing, GDS and picture with the slice's views |
 | `make top-result-route` | the ECO result-route estimate on the placed top; `RESULT_ROUTE_START=6_final` takes the routed top |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt (about five hours at 8 threads: the 851db25 run took 83 minutes for the top's route, 55 for its sign-off and 80 for the top ECO's detailed route) |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt (at 8 threads on this 15-core machine the 851db25 run took 83 minutes for the top's route, 54 for its sign-off and 80 for the top ECO's detailed route; its total was not kept) |
 | `make signoff-eco` | the ECO revision's steps of `make signoff` again (both levels' ECO scripts, their recorded sign-off runs, the changed-cell count, flat timing of the ECO revision and the hand-off) on the base results of the last `make signoff`, with a summary in build/signoff/summary_eco.txt |
+| `make stage-hashes` | hashes of every stage's results in build/ (a database by its DEF, a SPEF without its date) into build/stage_hashes.txt, to compare two builds; `make stage-hashes-bad` shows it and the GDS date step failing on bad inputs |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF per corner and SDC of the func and shift modes of both levels of both revisions into build/handoff/base and build/handoff/eco, with their checksums; `make handoff-bad` shows it failing without a revision's results |
+| `make pictures` | layout pictures of both revisions' routed levels into build/pictures/, 1,600 pixels along the longer side, each level whole without its supply grid and fill, with the output buffers and the ECO's result repeaters highlighted; the ECO top also on M6 and M7 alone (its result routes to the north edge) and in a 20 by 40 um window on M2 to M4 where the repeaters of the channel below u_slice3 meet the output buffers. `make signoff` and `make signoff-eco` run it after the hand-off |
 | `make eco-slice`, `make eco-top`, `make eco-count`, `make eco-signoff`, `make flat-timing-eco` | the ECO revision: each level's script on a copy of its routed database in build/eco/, the changed-instance count against 2% and 10% (`make eco-count-bad` shows it failing), sign-off of both levels' ECO configurations, and flat timing of that revision |
 | `make flat-timing`, `make outline-check`, `make power-sources` | own checks on the sign-off runs' results; each has a `-bad` target that shows it failing on a bad input |
 | `make reset-xcheck`, `make scan-flush-slice`, `make scan-flush-top`, `make vt-share` | the project's own checks; `make reset-xcheck-bad`, `scan-flush-bad` and `vt-share-bad` show each failing on a bad input |
