@@ -27,7 +27,7 @@ eco_route = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=
 	openroad -no_init -exit $(ECO_MK_DIR)/route.tcl > $(strip $(1))/logs/route.log 2>&1 || { tail -20 $(strip $(1))/logs/route.log; exit 1; }; \
 	if [ -f $(strip $(1))/eco_wires.txt ]; then FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) \
 	openroad -no_init -exit $(ECO_MK_DIR)/splice.tcl > $(strip $(1))/logs/splice.log 2>&1 || { tail -20 $(strip $(1))/logs/splice.log; exit 1; }; \
-	$(call eco_check_rounds,$(1),$(4)); fi; \
+	$(call eco_check_rounds,$(1),ECO_TOP_LAYER=$(strip $(2)) ECO_LAYER_ADJUSTMENTS='$(strip $(3))' $(4)); fi; \
 	if [ -f $(strip $(1))/eco_routed.odb ]; then FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_MK_DIR)) NUM_CORES=$(NUM_CORES) ECO_RESULTS=$(abspath $(strip $(1))) $(strip $(4)) \
 	openroad -no_init -exit $(ECO_MK_DIR)/finish.tcl > $(strip $(1))/logs/finish.log 2>&1 || { tail -20 $(strip $(1))/logs/finish.log; exit 1; }; fi
 
