@@ -612,6 +612,26 @@ the die.
      -
      -
      - slice_views.rst
+   * - two builds of the top at a84e695 side by side (8 threads): every stage's hash the same; on the first, repair after routing in three rounds of 626, 293 and 96 nets, slice SIGNOFF PASS on the derated views, flat timing PASS (SS +15.3 ps, FF hold +4.0 ps, insertion 536.3 ps, skew 79.6 ps)
+     - both
+     - GDS, sign-off runs, flat timing
+     - +15.3 (flat)
+     - 0
+     - +4.0 (FF, flat)
+     - 0
+     - see top_backend.rst
+     - 209.736 x 574.56
+     - repeatability.rst, top_backend.rst
+   * - the whole top ECO with both parts of the rule (b0c383e's scripts, 4c400ab's rounds) on the relC base: 3 markers after the held route, 0 after one more round; routing, frozen, slack, electrical PASS (setup +25.1 ps, hold +4.9 ps); 1,161 of 12,672 cells (9.16%)
+     - top, ECO
+     - ECO route, part of sign-off
+     - +25.1
+     -
+     - +4.9 (FF)
+     - 0 (ECO router)
+     - 0 routing; DRC not run
+     - 209.736 x 574.56
+     - eco.rst
    * - testbench and mutants
      - both
      - RTL

@@ -71,3 +71,29 @@ GDS of the flow and the ECO is written (the bytes that KLayout writes with
 its ``*DATE`` line emptied; tests/stage_hashes_fails.sh shows the date step
 stopping on a truncated stream and the stage hashes failing on a folder
 without results.
+
+Two builds at a84e695
+---------------------
+
+Two copies of a checkout at a84e695 built the top side by side at 8
+threads (``make top-route``), each from a copy of the slice of the 432a98c
+build above. That slice's inputs have the same content at a84e695 but for
+the retry procedure in flow/backend.tcl, which the slice's flow does not
+call: its clock-tree and global-route stamps were rewritten and every
+file was given one time, so that make took the slice as built; its views
+were written again, since flow/eamt_slice/views.tcl changed. The two
+builds' stage hashes (scripts/stage_hashes.sh, 72 files of both levels
+each, runs/stage_hashes_a84e695_first.txt and
+runs/stage_hashes_a84e695_second.txt) are the same but for one line:
+
+.. code-block:: text
+
+   flow/eamt_top/6_1_merged.gds   e8163b9e5af0...  90c5b2b74b42...
+
+That file is the GDS step's intermediate copy, written before the dates are
+cleared; with its dates cleared, each equals the build's 6_final.gds, whose
+hash is the same in both (5bb0858347be...). So every stage of the top, from
+synthesis to the final database, netlist, SPEF and GDS, repeated at 8
+threads. Two whole ``make signoff`` runs, which would also compare the
+slice's own stages, the ECO revision and the hand-off sums, have not run at
+this commit.

@@ -883,3 +883,65 @@ sweep the whole die however few nets are open. In rounds 2 and 3, 72 and
 and were routed; what took their wires out was not found. Sign-off, flat
 timing and the later stages did not run on this result; the build below
 runs them with the final scripts.
+
+The top built at a84e695
+------------------------
+
+The first of the two builds of runs/repeatability.rst (Two builds at
+a84e695) is the first top with the slice views that carry the slice's
+derates, without the 28 ps of hold uncertainty at the slices' clock pins,
+and with the repair after routing on the changed nets only. Its repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added or resized
+     - nets routed
+     - setup / hold (ps)
+     - slew pins
+     - time
+   * - before
+     -
+     -
+     - +87.0 / -15.4
+     - 43
+     -
+   * - 1
+     - 315
+     - 626, 0 violations
+     - +83.6 / -1.0
+     - 17
+     - 9.0 min
+   * - 2
+     - 105
+     - 293, 0 violations
+     - +75.1 / -0.2
+     - 22
+     - 11.9 min
+   * - 3
+     - 40
+     - 96, 0 violations
+     - +44.9 / -0.2
+     - 0
+     - 10.3 min
+
+The threshold swaps then moved no cell, and the stage ended at setup
++44.9 ps and hold +0.8 ps in the flow's own analysis with no slew pin.
+The slice's sign-off on its new views and flat timing through both levels
+(``bash scripts/flat_timing.sh`` on the sign-off runs' results, not recorded):
+
+.. code-block:: text
+
+   eamt_slice   SIGNOFF PASS, 28 passed: setup +32.3 ps, hold +2.1 ps, 43.48 mW
+   flat timing  FLAT PASS
+     SS   setup +15.3 ps, hold +19.9 ps, insertion at most 536.3 ps, skew 79.6 ps
+     FF   setup +297.1 ps, hold +4.0 ps, insertion at most 413.8 ps, skew 74.7 ps
+   eamt_top     SIGNOFF PASS, 29 passed: setup +44.9 ps, hold +0.9 ps, 183.01 mW,
+                no DRC marker (244 of 1,218 windows)
+
+The hold margin is thin. The worst hold path at FF is ``scan_in[11]``
+through its port buffer into ``u_slice2/scan_in[3]``, whose hold constraint
+in the derated FF view is 123.3 ps. The repair's hold passes left 23 and 13
+endpoints short of their 5 ps margin in rounds 2 and 3 (RSZ-0064), at
+-0.2 ps in the flow's own analysis, and sign-off read +0.9 ps.

@@ -72,8 +72,25 @@ figures of the next section) or on the test builds named below. No clean
 | 95fc088 | the top's repair after routing routes only the nets that a round changed, and extracts in a session of its own (runs/top_backend.rst, Repair after routing on the changed nets only) | relC top, 4 threads, with the 28 ps of cffa2a5: rounds at +36.7, +29.4, +27.0 ps and 44, 29, 2 slew pins, 0 router violations each, 40 minutes (the full re-route: +24.1, +63.4, +41.4 ps and 21, 40, 8 pins) |
 | a84e695 | the top's fences take their instances in name order: sorted as handles, the table-write groups' order followed the heap, and detailed placement differed from there (runs/repeatability.rst) | two builds of the top at 432a98c: the same DEF up to resizing, 7,026 components apart after detailed placement; the slice the same at every stage in three builds |
 | 30731b7 | GDS dates cleared after every GDS is written, the hand-off's SPEF without its date, stage hashes as the last step of `make signoff` (`make stage-hashes`) | `make stage-hashes-bad` in CI |
+| 4c400ab | the ECO's later scratch rounds get the top layer and layer adjustments | the whole ECO on the relC base (b0c383e's scripts, 4 threads): 3 markers after the held route, none after one more round; routing, frozen, slack and electrical passed (setup +25.1 ps, hold +4.9 ps; not recorded, the rest not run) |
 | ea41d62 | the DRT-1231 retry reads the pins from the router's own lines | not provoked: seven kinds of change on a routed gcd stopped on other errors or routed clean, so the retry is untested |
 | b5b4b24 | `make pictures`, also a step of `make signoff` | the pictures under runs/ |
+
+Two copies of a checkout at a84e695 then built the top side by side at 8
+threads from one copy of the slice (runs/repeatability.rst, Two builds at
+a84e695; runs/top_backend.rst, The top built at a84e695). Their stage
+hashes are the same for every stage of the top from synthesis to the final
+database, netlist, SPEF and GDS (runs/stage_hashes_a84e695_first.txt and
+_second.txt). On the first of them, with sign-off runs that were not
+recorded:
+
+| step | result |
+|---|---|
+| repair after routing | three rounds of 626, 293 and 96 nets, 0 router violations each; setup +83.6, +75.1, +44.9 ps, slew pins 17, 22, 0; hold +0.8 ps after the threshold swaps |
+| `eamt_slice` sign-off on the derated views | SIGNOFF PASS, 28 passed: setup +32.3 ps, hold +2.1 ps, 43.48 mW |
+| flat timing | FLAT PASS: SS setup +15.3 ps, hold +19.9 ps, insertion at most 536.3 ps, skew 79.6 ps; FF setup +297.1 ps, hold +4.0 ps, insertion at most 413.8 ps, skew 74.7 ps |
+| `eamt_top` sign-off | SIGNOFF PASS, 29 passed: setup +44.9 ps, hold +0.9 ps at FF (`scan_in[11]` into `u_slice2/scan_in[3]`, whose derated hold constraint is 123.3 ps), 183.01 mW, no DRC marker |
+
 
 ## Since release 1.0: the top's ECO with the other nets held
 
@@ -234,9 +251,12 @@ Open (signoff/pending is empty since the rule check of b0c383e):
   corner-spacing markers between new and held wires (16 at 105ee5b, 4 at
   851db25, 3 on the top rebuilt at cffa2a5). With the rule check after the
   splice (b0c383e) the relC ECO's markers went, and its sign-off failed
-  only on the pending row that had nothing left under it; the ECO with the
-  buffer rule of b0c383e, run whole, and a sign-off of a whole build with
-  all the changes above have not been judged by sign-off;
+  only on the pending row that had nothing left under it. The whole ECO
+  with both parts of the rule (runs/eco.rst, The whole ECO with the buffer
+  rule) passed the routing, frozen, slack and electrical checks (setup
+  +25.1 ps, hold +4.9 ps, 1,161 of 12,672 cells changed), but DRC, LVS and
+  the other checks did not run on it, and no ECO has run on the derated
+  slice views;
 - no single `make signoff` run has passed both revisions: at e9f10ff its top
   ECO was stopped by hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the
   top's route stopped with DRT-1231, at 851db25 the base's flat timing missed
@@ -244,9 +264,10 @@ Open (signoff/pending is empty since the rule check of b0c383e):
   checkout) 19 of 20 passed, the top's ECO failing on one M3 corner-spacing
   marker. None has run at b0c383e or later, so release 1.1 is not made and
   not tagged;
-- two builds with the same stage hashes and hand-off sums: the slice
-  repeated in three builds and the top's cause is mended (a84e695), but two
-  whole builds at the mended commit have not been compared;
+- two whole `make signoff` builds with the same stage hashes and hand-off
+  sums: the slice repeated in three builds and two builds of the top at
+  a84e695 repeated at every stage, but the ECO revision and the hand-off of
+  two builds have not been compared;
 - `--release` of the top's ECO revision has not passed on any build.
 
 Weaknesses found and not yet mended:
@@ -257,8 +278,11 @@ Weaknesses found and not yet mended:
   only flat timing judges those paths (runs/slice_views.rst). The placed
   slice's views, used by a top started early, still hold no derate;
 - the 28 ps of hold uncertainty at the slices' clock pins is out of the
-  top's repair and ECO since a4957af on the figures of one build; no top has
-  been routed and signed off without it yet;
+  top's repair and ECO since a4957af. The top built at a84e695 signed off
+  without it, but at hold +0.9 ps at FF on a scan input into a slice: the
+  repair after routing stopped short of its 5 ps margin (RSZ-0064 in rounds
+  2 and 3, hold -0.2 ps in its own analysis), and no ECO has run on the
+  derated views yet;
 - in the top's repair after routing, the later rounds found 72 and 28 nets
   without wires outside the selection, which were routed; what took their
   wires out is not known, and setup ended at +27.0 ps against +41.4 ps with
