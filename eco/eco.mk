@@ -3,6 +3,10 @@ ECO_BUILD ?= build/eco
 # the base revision's routed databases and the sign-off runs that extracted them
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BASE_SIGNOFF ?= build/signoff
+# the base top's extracted parasitics (SS, FF, TT): those of its sign-off run,
+# or of a run of the sign-off command's parasitics check alone, which writes
+# the same files and lets the ECO start before the whole sign-off run ends
+ECO_TOP_PARASITICS ?= $(ECO_BASE_SIGNOFF)/eamt_top/parasitics
 ECO_SIGNOFF ?= build/signoff
 ECO_SLICE := $(ECO_BUILD)/eamt_slice
 ECO_SRAM_LIBS := fakeram_256x64.lib fakeram7_256x32.lib fakeram_256x128.lib
@@ -100,7 +104,7 @@ eco-slice: $(ECO_SLICE)/final_views/eamt_slice.lef
 ECO_TOP_INPUTS := $(ECO_BASE)/eamt_top/6_final.odb $(ECO_SLICE)/final_views/eamt_slice.lef \
 	constraints/eamt_top.sdc constraints/eamt_top_eco.sdc $(FLOW_MK_DIR)/lib.tcl \
 	$(addprefix $(ECO_MK_DIR)/,common.tcl slack.tcl route.tcl splice.tcl route_check.tcl finish.tcl eamt_top/eco.tcl eamt_top/hold_swap.tcl)
-eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics,\
+eco_top_script = $(call eco_script,$(1),$(ECO_BASE)/eamt_top/6_final.odb,$(ECO_TOP_PARASITICS),\
 	ECO_SDC=constraints/eamt_top_eco.sdc ECO_SLICE_VIEWS=$(abspath $(ECO_SLICE)/final_views),$(ECO_MK_DIR)/eamt_top/eco.tcl)
 eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held ECO_GAP_BLOCKAGES=1 ECO_HELD_KEEPOUT=1 ECO_SLICE_LEF=$(abspath $(ECO_SLICE)/final_views)/eamt_slice.lef \
 	ECO_SDC=constraints/eamt_top_eco.sdc \
@@ -108,7 +112,7 @@ eco_top_route = $(call eco_route,$(1),M7,,ECO_LEVEL=eamt_top ECO_ROUTE_MODE=held
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP_INPUTS)
 	@mkdir -p $(@D)/logs $(@D)/reports
-	$(call eco_slack,$(@D)/reports/slack_base.txt,eamt_top,$<,$(ECO_BASE_SIGNOFF)/eamt_top/parasitics/%CORNER%.spef,\
+	$(call eco_slack,$(@D)/reports/slack_base.txt,eamt_top,$<,$(ECO_TOP_PARASITICS)/%CORNER%.spef,\
 		constraints/eamt_top_eco.sdc,base)
 	$(call eco_top_script,$(@D))
 	$(call eco_top_route,$(@D))

@@ -16,7 +16,7 @@ part=${1:-all}
 eco_steps="eco_slice eco_slice_signoff eco_top eco_top_signoff eco_count flat_timing_eco handoff pictures"
 # the own checks read what the sign-off runs leave, so nothing of an earlier run may stay
 if [ "$part" = all ]; then
-  rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
+  rm -rf "$log" $results/eamt_slice $results/eamt_top $results/eamt_top-parasitics $results/eamt_slice-eco $results/eamt_top-eco $results/summary.txt
   summary=$results/summary.txt
 elif [ "$part" = eco ]; then
   for name in $eco_steps; do
@@ -120,13 +120,24 @@ if [ "$part" = all ]; then
   now power_sources "slice_route top_route" sources
   later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
   later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+  # The sign-off command's parasitics check alone writes the same SPEF files
+  # as the whole run (compared at a84e695, each file the same but for its
+  # date line) in under two minutes, so the top's ECO, which reads them,
+  # starts beside the base's sign-off run instead of an hour after it.
+  later top_parasitics "top_route" signoff run signoff/eamt_top.toml --only parasitics --out $results/eamt_top-parasitics
 fi
 
 # ECO revision: each level's script on a copy of its routed database, with
-# the base's extracted parasitics, so it waits for the base's sign-off run
+# the base's extracted parasitics, so it waits for the run that wrote them:
+# the slice's sign-off run, and the top's parasitics run (in `make
+# signoff-eco`, the top's sign-off run of the last `make signoff`)
 later eco_slice "slice_signoff" make eco-slice
 later eco_slice_signoff "eco_slice" signoff run signoff/eamt_slice_eco.toml "${eco_vars[@]}" --record --out $results/eamt_slice-eco
-later eco_top "top_signoff eco_slice" make eco-top
+if [ "$part" = all ]; then
+  later eco_top "top_parasitics eco_slice" make eco-top ECO_TOP_PARASITICS=$results/eamt_top-parasitics/parasitics
+else
+  later eco_top "top_signoff eco_slice" make eco-top
+fi
 later eco_top_signoff "eco_top eco_slice_signoff" signoff run signoff/eamt_top_eco.toml "${eco_vars[@]}" --record --out $results/eamt_top-eco
 
 # the own checks of the base revision
