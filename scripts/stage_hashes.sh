@@ -5,6 +5,11 @@
 set -uo pipefail
 build=${1:?usage: stage_hashes.sh BUILD_FOLDER [OUT]}
 out=${2:-/dev/stdout}
+# the output is named from the caller's folder, before the cd below
+case $out in
+  /*) ;;
+  *) out=$PWD/$out ;;
+esac
 jobs=${JOBS:-4}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -39,7 +44,10 @@ if [ ! -s "$work/files" ]; then
 fi
 xargs -a "$work/files" -P "$jobs" -I{} bash -c 'hash_one "$1" "$2"' _ {} "$work" | sort -k2 > "$work/hashes"
 sort -k2 -o "$work/hashes" "$work/hashes"
-cp "$work/hashes" "$out" 2>/dev/null || cat "$work/hashes" > "$out"
+if ! cat "$work/hashes" > "$out"; then
+  echo "cannot write the hashes to $out"
+  exit 1
+fi
 if grep -q '^ERROR' "$work/hashes"; then
   grep '^ERROR' "$work/hashes"
   exit 1

@@ -38,4 +38,14 @@ if bash scripts/stage_hashes.sh "$work/empty" "$work/hashes.txt"; then
   echo "FAIL: the stage hashes passed a folder without results"
   exit 1
 fi
+mkdir -p "$work/one/flow/eamt_slice"
+echo "module m; endmodule" > "$work/one/flow/eamt_slice/1_synth.v"
+if ! bash scripts/stage_hashes.sh "$work/one" "$work/one.txt" || ! grep -q "flow/eamt_slice/1_synth.v" "$work/one.txt"; then
+  echo "FAIL: the stage hashes did not write the hash of a result"
+  exit 1
+fi
+if bash scripts/stage_hashes.sh "$work/one" "$work/missing/hashes.txt"; then
+  echo "FAIL: the stage hashes passed without writing their output"
+  exit 1
+fi
 echo "PASS: the GDS date step and the stage hashes fail on bad inputs"
