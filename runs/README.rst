@@ -632,6 +632,26 @@ the die.
      - 0 routing; DRC not run
      - 209.736 x 574.56
      - eco.rst
+   * - ``make signoff`` at 0940de0, clean clone, 8 threads (first build)
+     - both
+     - base signed off; top ECO stopped at its start
+     - +44.9 (top), +32.3 (slice)
+     - 0
+     - 0.9 (top), 2.1 (slice)
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - top_backend.rst
+   * - second clean build at 0940de0; ECO on the derated views
+     - both
+     - base layout; top ECO stopped in its detailed route
+     - same hashes as the first build
+     -
+     - -5.9 (ECO repair's own table)
+     - none
+     - 40 after four iterations
+     - 209.736 x 574.56
+     - eco.rst, repeatability.rst
    * - testbench and mutants
      - both
      - RTL

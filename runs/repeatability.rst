@@ -97,3 +97,43 @@ synthesis to the final database, netlist, SPEF and GDS, repeated at 8
 threads. Two whole ``make signoff`` runs, which would also compare the
 slice's own stages, the ECO revision and the hand-off sums, have not run at
 this commit.
+
+Two clean builds at 0940de0
+---------------------------
+
+Two clean clones of 0940de0, each with an empty build folder, ran ``make
+signoff`` side by side at 8 threads (16 threads on the 15 cores) from
+17:56 UTC on the same machine. Both reached the end of the base revision's
+layout: ``slice_route`` took 5,902 and 5,842 s, ``top_route`` 4,843 and
+4,847 s. The second build was then stopped. In its folder, at 9195a03, runs
+of the sign-off command's parasitics check alone wrote the base SPEF of
+both levels, and ``make eco-top`` with ``ECO_BASE_SIGNOFF`` set to them
+built the slice's ECO and started the top's (runs/eco.rst, The ECO on the
+derated views). The first build went on with its sign-off runs (README,
+Where the design stands).
+
+scripts/stage_hashes.sh, run on both folders after the runs (the step of
+``make signoff`` wrote no file, a fault mended since), hashed 82 files in
+each: both levels of the base revision from synthesis to the final
+database, netlist, SPEF and GDS, the slice's LEF and Liberty views, and the
+slice's ECO revision (runs/stage_hashes_0940de0_first.txt and
+runs/stage_hashes_0940de0_second.txt; the second build's unfinished top ECO
+left out). They are the same but for the three dated intermediate GDS files
+(``flow/eamt_slice/6_1_merged.gds``, ``flow/eamt_top/6_1_merged.gds`` and
+``eco/eamt_slice/6_1_merged.gds``), which are written before the dates are
+cleared. So both levels of the base revision and the slice's ECO repeated
+at 8 threads in two whole builds, and the slice's ECO was the same whether
+it read the whole sign-off run's SPEF or that of the parasitics check
+alone. The top's repair after routing gave the same three rounds as at
+a84e695 (626, 293 and 96 nets; setup +83.6, +75.1, +44.9 ps). The top's ECO
+and the hand-off have not been compared between two builds.
+
+Against the first a84e695 build of the top (whose slice came from the
+432a98c build) every database, netlist, SPEF, view and final GDS of the
+top and the slice is the same too. Only written SDC files differ: the
+slice's ``1_synth.sdc`` and ``4_cts.sdc`` and the top's ``4_cts.sdc`` and
+later stages' SDC hold the same lines with the two ``set_timing_derate``
+lines of the SRAM model in another place. OpenSTA writes those derates in an
+order that can change from session to session; no stage's result changed
+with it. The stage hashes compare SDC files by their bytes, so a third
+build may differ there alone.

@@ -38,19 +38,19 @@ eamt_top,bench_latency_cycles,24
 eamt_top,bench_lookups_per_kcycle,1000
 eamt_top,bench_traffic_end_ns,142781
 eamt_top,bench_traffic_start_ns,113768
-eamt_top,cell_area_um2,1994.62
+eamt_top,cell_area_um2,1977.69
 eamt_top,core_area_um2,119660
 eamt_top,die_area_um2,120506
 eamt_top,excepted_endpoints,716
 eamt_top,exceptions,8
-eamt_top,hold_slack_ns,0.004874
+eamt_top,hold_slack_ns,0.000881
 eamt_top,max_delays_ns,1
 eamt_top,period_ns,1
-eamt_top,power_mw,183.016
-eamt_top,setup_slack_ns,0.041439
+eamt_top,power_mw,183.005
+eamt_top,setup_slack_ns,0.044946
 eamt_top,synth_cells,9173
 eamt_top,timed_endpoints,14491
-eamt_top,wire_length_um,185908
+eamt_top,wire_length_um,184147
 eamt_top-eco,bench_cycles,29013
 eamt_top-eco,bench_latency_cycles,24
 eamt_top-eco,bench_lookups_per_kcycle,1000
