@@ -74,12 +74,23 @@ proc changed_cells {start} {
 
 # The clock tree, every flop and every macro stay as the base revision has
 # them, so the resizer may neither touch their cells nor the clock nets.
-proc freeze_clock_flops_macros {} {
+# Macros are fixed in place and have no other size, and with mark_macros 0
+# they go without the mark: with it, the resizer dropped the top's slice key
+# pins from the loads of a hold buffer and stopped (RSZ-3009,
+# insertBufferBeforeLoads with no loads).
+proc freeze_clock_flops_macros {{mark_macros 1}} {
   set block [ord::get_db_block]
   set frozen 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[$master isBlock]} {
+      if {$mark_macros} {
+        set_dont_touch [get_cells [$inst getName]]
+      } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "macro [$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+      incr frozen
+    } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
       set_dont_touch [get_cells [$inst getName]]
       incr frozen
     }
@@ -604,28 +615,42 @@ proc held_end_keepouts {held} {
 
 # A held net named in a violation that the routers cannot mend alone (a
 # held wire over the pin of a new cell) is let go in the scratch block: its
-# special shapes go, and it is routed with the changed nets. Call it between
-# global_route -start_incremental and -end_incremental. Returns the nets
-# that stay held.
+# special shapes go, and it is routed with the changed nets from guides over
+# its old shapes. The guides are made here and not by an incremental global
+# route, which stopped with signal 11 when a let-go net's pin was taken off
+# and put back to mark it as changed (grt::GlobalRouter::addDirtyNet): the
+# net was special during the global route, so that router held no data for
+# it. Returns the nets that stay held.
 proc unhold_nets {held names} {
   set block [ord::get_db_block]
+  set margin [dbu 0.5]
   set freed {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![info exists ::held_nets($name)]} continue
+    set guides {}
     foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set layers [expr {$via eq "NULL" ? {} : [list [$via getBottomLayer] [$via getTopLayer]]}]
+        } else {
+          set layers [list [$box getTechLayer]]
+        }
+        foreach layer $layers {
+          lappend guides [list $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
-    unset ::held_nets($name)
-    # one pin taken off and put back, so that the incremental global route
-    # counts the net as changed and gives it guides
-    set term [lindex [$net getITerms] 0]
-    if {$term eq ""} {
-      set term [lindex [$net getBTerms] 0]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer x1 y1 x2 y2
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
     }
-    $term disconnect
-    $term connect $net
+    unset ::held_nets($name)
     dict set freed $name 1
   }
   utl::info FLW 979 "[dict size $freed] held nets in violations let go and routed again: [lrange [dict keys $freed] 0 9]"
@@ -877,4 +902,46 @@ proc extract_parasitics_to {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
+}
+
+# The clock nets' extracted parasitics, from a level's SPEF, over the
+# placement estimates: the clock tree is frozen, and its estimate on M5 read
+# the slices' clock pins about 30 ps early at FF, which hid key hold misses
+# at the slices until the ECO was routed (runs/eco.rst).
+proc read_clock_parasitics {corner spef folder} {
+  set clocks [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clocks [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  set path [file join $folder clock_nets_$corner.spef]
+  set input [open $spef]
+  set output [open $path w]
+  set names [dict create]
+  set section header
+  set keep 1
+  set kept 0
+  while {[gets $input line] >= 0} {
+    if {$section eq "header" && [string match {\*NAME_MAP*} $line]} {
+      set section names
+    } elseif {$section eq "names" && [regexp {^\*(\d+) (.*)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> reference]} {
+      set section nets
+      set name [expr {[regexp {^\*(\d+)$} $reference -> index] ? [dict get $names $index] : [string map {\\ {}} $reference]}]
+      set keep [dict exists $clocks $name]
+      incr kept $keep
+    }
+    if {$section ne "nets" || $keep} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  if {$kept != [dict size $clocks]} {
+    utl::error FLW 936 "$kept of [dict size $clocks] clock nets found in $spef"
+  }
+  read_spef -corner $corner $path
+  return $kept
 }

@@ -187,7 +187,7 @@ foreach net [$block getNets] {
   foreach box $slice_boxes {
     if {min($driver_y, $load_y) < [$box yMin]
         && max($driver_y, $load_y) > [$box yMax] && $load_x > [$box xMin] && $load_x < $die_east} {
-      lappend spans [list $net [$net getITerms] [$net getBTerms] $driver_x $driver_y $load_x $load_y]
+      lappend spans [list $net [$net getITerms] [$net getBTerms] $driver_x $driver_y $load_x $load_y $box]
       break
     }
   }
@@ -204,51 +204,104 @@ utl::info FLW 987 "[llength $spans] nets across the slices routed on $top_layer 
 # the spans of one bus on neighbouring M7 tracks, 64 nm apart, for their
 # whole 259 um: sign-off's extraction gave res0_addr[71]'s span 63 of its
 # 69 fF as coupling to the two spans beside it, and that span 338 ps at SS.
-# With ECO_GAP_BLOCKAGES=1 every other top-layer track over the result
-# buses' columns is blocked while the nets are routed, so a free track stands
-# between two spans; the pins of a bus lie about 0.19 um apart, so the wider
-# pitch fits under each bus. The blockages end 3 um short of the north edge,
-# where the pins lie, and are taken out again after routing. On that build
-# the detailed router did not converge with them (eco/route.tcl's two passes
-# below, runs/eco.rst), so by default the spans are shortened instead: a
-# repeater in every channel (eco/eamt_top/eco.tcl) halves the longest span,
-# and its wire delay falls with the square of the length. A non-default rule
-# of three times the spacing on the spans did the same as the blockages, but
-# the detailed router took 36 minutes an iteration with it and was stopped
-# at 715 violations. In the held mode, with every other net held, the
-# blockages stay for the whole route and go with the scratch block: on the
-# release base's ECO placement that route ended with no violation after
-# nine iterations (about an hour at 6 threads), and the ECO's own extraction
-# read u_slice0's results at +50.7 ps, against -11.8 ps routed without the
-# blockages (runs/eco.rst); both repeaters in every channel and the
-# blockages are used for the top.
+# A repeater in every channel (eco/eamt_top/eco.tcl) halves the longest span,
+# and with ECO_GAP_BLOCKAGES=1 each span also gets a top-layer track of its
+# own over the slice that it crosses, with a blocked track on either side.
+# The tracks are handed out in the order of the spans' loads, from those
+# clear of the supply straps (whose width takes 72 nm spacing) and of held
+# wires, and every other track over the slice is blocked. Blocking every
+# other track by its index, as before, left about one free track per span
+# (the result pins lie about 0.17 um apart on tracks clear of the straps),
+# and on the derated views' ECO the detailed router kept 17 pairs of spans
+# on one track for a slice's whole height, and 4 spans at 36 nm from a
+# strap, which local repair cannot mend (runs/eco.rst). In the held mode
+# the blockages go with the scratch block; in the whole-level mode they are
+# taken out after a first pass (below).
 set gap [expr {[info exists ::env(ECO_GAP_BLOCKAGES)] && $::env(ECO_GAP_BLOCKAGES) eq "1"}]
 set gap_blockages {}
+set span_tracks [dict create]
 if {$gap && [llength $spans]} {
   set layer [[ord::get_db_tech] findLayer $top_layer]
   set half_width [expr {[$layer getWidth] / 2}]
-  # the result buses' spans only: a whole-level route also gives guides of
-  # their own to the other two-pin nets that cross a slice
-  set result_spans [lmap span $spans {
-    set name [[lindex $span 0] getName]
-    if {![regexp {^(eco_repeater_\d+_in|res\d_.*)$} $name]} continue
-    set span
-  }]
-  set x_low [expr {[tcl::mathfunc::min {*}[lmap span $result_spans {lindex $span 5}]] - [dbu 1.0]}]
-  set y_low [expr {[tcl::mathfunc::min {*}[lmap span $result_spans {expr {min([lindex $span 4], [lindex $span 6])}}]] - [dbu 1.0]}]
-  set y_high [expr {[[$block getDieArea] yMax] - [dbu 3.0]}]
-  set grid [$block findTrackGrid $layer]
-  set index 0
-  foreach x [$grid getGridX] {
-    incr index
-    if {$index % 2 || $x < $x_low || $x + $half_width > $die_east} continue
-    lappend gap_blockages [odb::dbObstruction_create $block $layer \
-      [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high]
+  set clearance [expr {$half_width + [dbu 0.072]}]
+  set grid [[$block findTrackGrid $layer] getGridX]
+  set fixed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $top_layer} continue
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
-  utl::info FLW 990 "[llength $gap_blockages] $top_layer tracks blocked between the spans, x from\
-    [format %.3f [expr {$x_low / double([$block getDbUnitsPerMicron])}]] um, y from\
-    [format %.3f [expr {$y_low / double([$block getDbUnitsPerMicron])}]] to\
-    [format %.3f [expr {$y_high / double([$block getDbUnitsPerMicron])}]] um"
+  foreach slice_box $slice_boxes {
+    set crossing [lmap span $spans {
+      if {[lindex $span 7] ne $slice_box} continue
+      list [lindex $span 5] [[lindex $span 0] getName] $span
+    }]
+    if {![llength $crossing]} continue
+    set crossing [lsort -integer -index 0 [lsort -index 1 $crossing]]
+    set y_low [$slice_box yMin]
+    set y_high [$slice_box yMax]
+    set x_low [expr {[lindex $crossing 0 0] - [dbu 2.0]}]
+
+    # tracks clear of straps and held wires over the slice
+    set near [lmap box $fixed {
+      lassign $box x1 y1 x2 y2
+      if {$x2 <= $x_low - $clearance || $y1 >= $y_high || $y2 <= $y_low} continue
+      set box
+    }]
+    set free {}
+    foreach x $grid {
+      if {$x < $x_low || $x + $half_width > $die_east} continue
+      set clear 1
+      foreach box $near {
+        lassign $box x1 y1 x2 y2
+        if {$x1 < $x + $clearance && $x2 > $x - $clearance && $y1 < $y_high && $y2 > $y_low} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend free $x
+      }
+    }
+
+    # in load order, the free track nearest the load, at least two free
+    # tracks east of the last one taken
+    set taken [dict create]
+    set last -2
+    set index 0
+    set moved 0
+    foreach entry $crossing {
+      lassign $entry load_x name span
+      while {$index + 1 < [llength $free]
+             && abs([lindex $free [expr {$index + 1}]] - $load_x) <= abs([lindex $free $index] - $load_x)} {
+        incr index
+      }
+      set choice [expr {max($index, $last + 2)}]
+      if {$choice >= [llength $free]} {
+        utl::error FLW 935 "no free $top_layer track left for $name over the slice at y [format %.3f [microns $y_low]] um"
+      }
+      set track [lindex $free $choice]
+      dict set taken $choice 1
+      dict set span_tracks $name $track
+      set moved [expr {max($moved, abs($track - $load_x))}]
+      set last $choice
+    }
+    set count 0
+    for {set choice 0} {$choice < [llength $free]} {incr choice} {
+      if {[dict exists $taken $choice]} continue
+      set x [lindex $free $choice]
+      lappend gap_blockages [odb::dbObstruction_create $block $layer \
+        [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high]
+      incr count
+    }
+    utl::info FLW 990 "[llength $crossing] spans on their own $top_layer tracks over the slice at y\
+      [format %.3f [microns $y_low]] to [format %.3f [microns $y_high]] um, [llength $free] free tracks from x\
+      [format %.3f [microns $x_low]] um, $count blocked, a span at most [format %.3f [microns $moved]] um from its load"
+  }
 }
 
 global_route -congestion_iterations 30 -congestion_report_file $results/reports/eco_congestion.rpt -verbose
@@ -256,18 +309,35 @@ global_route -congestion_iterations 30 -congestion_report_file $results/reports/
 set tech [ord::get_db_tech]
 set top [$tech findLayer $top_layer]
 set half [dbu 0.6]
+# The detailed router turns guides into global routing cells and lays a
+# span's trunk in one column of them, where the track assignment then picks
+# a track. A column guide as wide as the others (1.2 um, three columns of
+# 0.57 um) let the trunk land in a column without the span's own track: on
+# the derated views' ECO that gave 16,435 violations after the first
+# iteration against 5,921 with the old blockages (runs/eco.rst).
+set cell_columns [[$block getGCellGrid] getGridX]
 foreach span $spans {
   lassign $span net iterms bterms driver_x driver_y load_x load_y
   foreach term [concat $iterms $bterms] {
     $term connect $net
   }
-  odb::dbGuide_create $net $top $top [odb::new_Rect [expr {$load_x - $half}] [expr {min($driver_y, $load_y) - $half}] \
-    [expr {$load_x + $half}] [expr {max($driver_y, $load_y) + $half}]] 0
+  if {[dict exists $span_tracks [$net getName]]} {
+    # the one global routing cell column that holds the span's own track
+    set track_x [dict get $span_tracks [$net getName]]
+    set column_index [lsearch -integer -bisect $cell_columns $track_x]
+    set column_high [expr {$column_index + 1 < [llength $cell_columns] ? [lindex $cell_columns $column_index+1] : $die_east}]
+    set column [list [expr {[lindex $cell_columns $column_index] + 1}] [expr {$column_high - 1}]]
+  } else {
+    set track_x $load_x
+    set column [list [expr {$track_x - $half}] [expr {$track_x + $half}]]
+  }
+  odb::dbGuide_create $net $top $top [odb::new_Rect [lindex $column 0] [expr {min($driver_y, $load_y) - $half}] \
+    [lindex $column 1] [expr {max($driver_y, $load_y) + $half}]] 0
   foreach {x y} [list $driver_x $driver_y $load_x $load_y] {
     foreach layer [$tech getLayers] {
       if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [$top getRoutingLevel]} continue
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect [expr {min($x, $load_x) - $half}] [expr {$y - $half}] \
-        [expr {max($x, $load_x) + $half}] [expr {$y + $half}]] 0
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect [expr {min($x, $track_x) - $half}] [expr {$y - $half}] \
+        [expr {max($x, $track_x) + $half}] [expr {$y + $half}]] 0
     }
   }
 }
@@ -312,9 +382,7 @@ if {$route_mode eq "held"} {
       set name
     }]
     if {![llength $names]} break
-    global_route -start_incremental
     set held [unhold_nets $held $names]
-    global_route -end_incremental
   }
 } elseif {$gap} {
   # With the track blockages in place the router's fifth iteration, the

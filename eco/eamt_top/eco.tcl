@@ -96,7 +96,10 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M7
 estimate_for_repair
-freeze_clock_flops_macros
+foreach corner $corners {
+  read_clock_parasitics $corner $::env(ECO_PARASITICS)/$corner.spef $results
+}
+freeze_clock_flops_macros 0
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL SDF* ICG* DFFHQx4*}]
 
 # only the key and result nets, from pin to pin, may change
