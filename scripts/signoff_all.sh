@@ -114,11 +114,17 @@ eco_vars=(-D base=$flow -D eco=$eco -D signoff=$results)
 # committed from this checkout. The top's run reads the slice's (its levels
 # check), so it waits for it: run side by side, the top's found no judged
 # slice and failed.
+# The supply sources need the top's floorplan only, so the slice's sign-off
+# runs beside the top's route. Behind the whole top route, it and the
+# slice's ECO held the top's ECO back by 35 minutes after the top's
+# parasitics run had ended, and the top's sign-off by 14 (make signoff at
+# 73e2689, runs/top_backend.rst).
 if [ "$part" = all ]; then
   now slice_route "" make slice-route
-  now top_route "slice_route" make top-route
-  now power_sources "slice_route top_route" sources
+  now top_floorplan "slice_route" make top-floorplan
+  now power_sources "slice_route top_floorplan" sources
   later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
+  now top_route "top_floorplan" make top-route
   later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
   # The sign-off command's parasitics check alone writes the same SPEF files
   # as the whole run (compared at a84e695, each file the same but for its
