@@ -652,6 +652,26 @@ the die.
      - 40 after four iterations
      - 209.736 x 574.56
      - eco.rst, repeatability.rst
+   * - track plan and clock parasitics for the top ECO, second 0940de0 build's base
+     - top ECO
+     - sign-off (not recorded): every check but ``record`` passed
+     - +4.7
+     - 0
+     - 0.9
+     - none
+     - 0 (router and sign-off ``drc``)
+     - 209.736 x 574.56
+     - eco.rst
+   * - ``make signoff`` at 73e2689, clean clone, 8 threads
+     - both
+     - all four levels SIGNOFF PASS (base top by its ``--release`` run, its recorded run killed for memory); ECO flat timing FAIL
+     - +4.7 (ECO top), +44.9 (top), +32.3 (slice)
+     - 0; ECO flat -94.6
+     - 0.9 (ECO top, top), 2.1 (slice)
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - top_backend.rst, eco.rst
    * - testbench and mutants
      - both
      - RTL

@@ -137,3 +137,24 @@ lines of the SRAM model in another place. OpenSTA writes those derates in an
 order that can change from session to session; no stage's result changed
 with it. The stage hashes compare SDC files by their bytes, so a third
 build may differ there alone.
+
+The top's ECO built twice at 73e2689
+------------------------------------
+
+After the top's ECO step of ``make signoff`` at 73e2689 had passed, a second
+clone of 73e2689 got copies of that run's routed base top, its slice ECO
+and its ``eamt_top-parasitics`` run, and ``make`` built the top's ECO
+there again, to its GDS, at 8 threads (the copied files held as they were
+with ``-o``). scripts/stage_hashes.sh on both folders:
+
+.. code-block:: text
+
+   eco/eamt_top/6_final.gds, 6_final.odb, 6_final.spef (no date), 6_final.v   the same
+   eco/eamt_top/eco_placed.odb, eco_routed.odb                                the same
+   eco/eamt_top/clock_nets_SS.spef, clock_nets_FF.spef                         the same
+   eco/eamt_top/6_1_merged.gds                                                 differs (dated intermediate)
+
+So the top's ECO repeats on a repeated base, as the base revision and the
+slice's ECO did between the two 0940de0 builds (runs/stage_hashes_73e2689_eco_top_first.txt
+and _second.txt). The second build's ECO had no sign-off run, and the
+hand-off of two builds has not been compared.

@@ -56,16 +56,16 @@ eamt_top-eco,bench_latency_cycles,24
 eamt_top-eco,bench_lookups_per_kcycle,1000
 eamt_top-eco,bench_traffic_end_ns,142781
 eamt_top-eco,bench_traffic_start_ns,113768
-eamt_top-eco,cell_area_um2,2093.02
+eamt_top-eco,cell_area_um2,2101.28
 eamt_top-eco,core_area_um2,119660
 eamt_top-eco,die_area_um2,120506
 eamt_top-eco,excepted_endpoints,716
 eamt_top-eco,exceptions,8
-eamt_top-eco,hold_slack_ns,0.004874
+eamt_top-eco,hold_slack_ns,0.000899
 eamt_top-eco,max_delays_ns,1
 eamt_top-eco,period_ns,1
-eamt_top-eco,power_mw,185.522
-eamt_top-eco,setup_slack_ns,0.024949
+eamt_top-eco,power_mw,185.547
+eamt_top-eco,setup_slack_ns,0.004689
 eamt_top-eco,synth_cells,9173
 eamt_top-eco,timed_endpoints,14491
-eamt_top-eco,wire_length_um,337440
+eamt_top-eco,wire_length_um,335709

@@ -13,59 +13,48 @@ an APB port and swaps them into all four slices in one cycle. The design is
 ## Where the design stands
 
 The figures of this section come from one `make signoff` in a clean clone of
-0940de0 with an empty build folder, at 8 threads, started at 17:56 UTC on this
-15-core machine side by side with a second clean build of the same commit
-(runs/top_backend.rst, ``make signoff`` at 0940de0). The flow files of the
-base revision are the same at 0940de0 and at this file's commit; 9195a03
-changes only when the top's ECO starts in `make signoff`.
-
-Signed off (SIGNOFF PASS, recorded with `--record` in runs/signoff.csv from
-that run):
+73e2689 with an empty build folder, at 8 threads, started at 00:05 UTC on this
+15-core, 47 GB machine (runs/top_backend.rst, ``make signoff`` at 73e2689).
+A sign-off run of an earlier ECO database, the CI run and three `--release`
+runs shared the machine with it for parts of its time.
 
 | step | result |
 |---|---|
-| `slice_route` | 5,902 s; the same stage hashes as the second build |
-| `slice_signoff` | `eamt_slice` SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps at FF, 43.48 mW |
-| `top_route` | 4,843 s; repair after routing in three rounds of 626, 293 and 96 nets, setup +83.6, +75.1, +44.9 ps, 0 slew pins at the end |
-| `top_signoff` | `eamt_top` SIGNOFF PASS, 28 passed: setup +44.9 ps, hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), 183.01 mW; `drc` took 3,569 s of its 5,008 |
+| `slice_route` | 7,057 s (5,902 s at 0940de0, alone with its twin build) |
+| `slice_signoff` | `eamt_slice` SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps at FF, 43.48 mW, IR 0.53%; recorded |
+| `top_route` | 4,406 s; repair after routing in three rounds, setup +44.9 ps, 0 slew pins at the end |
+| `top_signoff` | FAIL: killed by the kernel's out-of-memory killer after 2,769 s (6.4 GB), with the ECO, the slice ECO's sign-off and three `--release` runs beside it; `slvt_top` and `outline_top`, which read its layout, did not run |
 | `flat_timing` | FLAT PASS: SS setup +15.3 ps, hold +19.9 ps, insertion at most 536.3 ps, skew 79.6 ps; FF setup +297.1 ps, hold +4.0 ps, insertion at most 413.8 ps, skew 74.7 ps |
-| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; `eamt_slice-eco` SIGNOFF PASS, 28 passed (`frozen` among them) |
-| outline, SLVT share, reset, scan flush | passed at both levels |
+| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; `eamt_slice-eco` SIGNOFF PASS; recorded |
+| `eco_top` | 1,029 of 12,474 cells changed (934 added, 95 hold cells taken out), held route 394, 62, 47 and 0 violations; the ECO's own extraction: keys setup +0.2 ps, key hold +4.5 ps |
+| `eco_count` | ECO PASS: slice 0.00% of at most 2%, top 8.25% of at most 10%, flops and macros unchanged |
+| `eco_top_signoff` | `eamt_top-eco` SIGNOFF PASS, 29 passed (`frozen`, `routing`, `drc` and `lvs` among them): setup +4.7 ps (`key1_tag[11]` into `u_slice1`), hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), 185.55 mW, IR 1.51%, no DRC violation (`drc` 2,424 s); recorded |
+| `flat_timing_eco` | FLAT FAIL at SS: setup -21.3 ps (TNS -94.6 ps) on `key2_addr[8]` into `u_slice2/u_key_stage/slot[8]`, through two of the ECO's hold cells whose 64 ps slew at the slice's pin the slice's views do not model; hold +19.9 ps, insertion at most 536.2 ps, skew 79.5 ps; FF PASS (setup +200.9 ps, hold +2.5 ps) |
+| `handoff`, `pictures`, `stage_hashes` | still running at 05:28 UTC, when these records were written and the session's runs were ended; not recorded |
+| reset, scan flush, SLVT and outline of the slice | passed |
 
-Not signed off, and why:
+`signoff run --release`, each with an `--out` of its own, on the same
+results:
 
-- `eamt_top-eco`: the top's ECO step was stopped at its start (22:19 UTC),
-  so it and the steps that need it (`eco_top_signoff`, `eco_count`,
-  `flat_timing_eco`, `handoff`, `pictures`) did not run. Measured at 8
-  threads, the run needs about six and a half hours from an empty folder:
-  slice 98 min, top 81 min, the top's sign-off 83 min (run side by side with
-  the second build and the slice's runs), the top's ECO about two hours
-  (its detailed route spends most of it in the router's guide-tile
-  iterations on one thread, runs/eco.rst) and the ECO's sign-off about an
-  hour. That does not fit in the working time that was left, and the ECO
-  could not have ended before it; the ECO was instead started on the second
-  build's identical base (below) and stopped for the same reason.
-- Release 1.1 is therefore not made and not tagged; `signoff run
-  --release` was not run on these results. Release 1.0 (tag `v1.0`,
-  06b2cf7) stands, with its own figures in runs/history.md.
+| level | verdict |
+|---|---|
+| `eamt_slice` | SIGNOFF PASS, 28 passed, `record` among them |
+| `eamt_top` | SIGNOFF PASS, 29 passed: setup +44.9 ps, hold +0.9 ps at FF, 183.01 mW, IR 1.51%, no DRC violation (`drc` 4,310 s); its layout passed the SLVT share (7.3%) and the outline check, run by hand |
+| `eamt_slice-eco` | SIGNOFF PASS, 29 passed |
+| `eamt_top-eco` | not run: it compares its figures with the row that the recorded run writes at its end, and that run ended too late in the session |
 
-Repeatability: the second clean build of 0940de0 had the same stage hashes
-as the first at every stage of both levels of the base revision, from
-synthesis to the final databases, netlists, SPEF, GDS and the slice's views,
-and of the slice's ECO revision, but for the three dated intermediate GDS
-files that the GDS step writes before it clears their dates
-(runs/repeatability.rst, Two clean builds at 0940de0;
-runs/stage_hashes_0940de0_first.txt and _second.txt). The top's ECO and the
-hand-off sums of two builds have not been compared. The `stage_hashes` step
-of that `make signoff` passed without writing its file (the fault is mended
-since); the hashes were written by the same script afterwards.
+So every level signs off on these results, the top's ECO revision for the
+first time since release 1.0, recorded. The run as a whole does not pass:
+the base top's recorded sign-off was killed for memory, the ECO's flat
+timing misses at SS (signoff/pending), and the `--release` run of the
+top's ECO has not run. Release 1.1 is not made or tagged. Release 1.0 (tag `v1.0`, 06b2cf7) stands, with its own figures
+in runs/history.md. The base revision's results equal those of the 0940de0
+build: the same sign-off figures at both levels and the same flat timing.
 
 ## Changes toward release 1.1
 
 The changes since 432a98c aim at both revisions signing off from one clean
-`make signoff` whose results repeat. The base revision's part of that has
-run (section above); the top's ECO on these changes has not had a whole
-sign-off.
+`make signoff` whose results repeat.
 
 | commit | change | figures (run) |
 |---|---|---|
@@ -77,53 +66,45 @@ sign-off.
 | 4c400ab | the ECO's later scratch rounds get the top layer and layer adjustments | the whole ECO on the relC base (b0c383e's scripts, 4 threads): 3 markers after the held route, none after one more round; routing, frozen, slack and electrical passed (setup +25.1 ps, hold +4.9 ps; not recorded, the rest not run) |
 | ea41d62 | the DRT-1231 retry reads the pins from the router's own lines | not provoked: seven kinds of change on a routed gcd stopped on other errors or routed clean, so the retry is untested |
 | b5b4b24 | `make pictures`, also a step of `make signoff` | the pictures under runs/ |
-| 9195a03 | in `make signoff` the top's ECO reads the SPEF of a run of the sign-off command's parasitics check alone (`eamt_top-parasitics`) and starts beside the base top's sign-off run rather than after it | on the a84e695 top the parasitics run took 81 s and wrote SS, FF and TT files equal to the whole run's but for their date lines; it saves the base top's sign-off time (83 min in the 0940de0 build) on the run's critical path; no `make signoff` has run with it |
-
-The ECO's script on the derated views ran once, on the second 0940de0
-build's base (runs/eco.rst, The ECO on the derated views): 1,146 of 12,474
-cells changed (9.19%: 874 added, 272 key hold cells taken out), with 10 hold
-buffers and hold at -5.9 ps in its own analysis before the route and the
-hold swap (RSZ-0064). Its detailed route stood at 40 violations after four
-iterations (25 minutes) when it was stopped; a test of ending each round
-there and routing the nets in violations again crashed the router's
-incremental global route (below). Neither reached sign-off.
+| 9195a03 | in `make signoff` the top's ECO reads the SPEF of a run of the sign-off command's parasitics check alone (`eamt_top-parasitics`) and starts beside the base top's sign-off run rather than after it | on the a84e695 top the parasitics run took 81 s and wrote SS, FF and TT files equal to the whole run's but for their date lines; it saves the base top's sign-off time (83 min in the 0940de0 build) on the run's critical path; in `make signoff` at 73e2689 the parasitics run ended at 03:18 UTC, but the top's ECO still waited for the slice's ECO until 03:53 (next rows) |
+| 73e2689 | the top ECO's result spans each get an M7 track of their own over the slice they cross, every other track there blocked and a guide one routing cell wide on it; the placement repair reads the frozen clock nets' extracted parasitics instead of M5 estimates; hold buffers may load the fixed slices' pins; held nets let go by a later route round get guides over their old shapes (runs/eco.rst, A track of its own for each result span, and The key hold misses behind the estimates) | on the second 0940de0 build's base: the held route from 5,921 violations after its first iteration (40 after four, then guide-tile iterations of up to an hour on one thread) to 394 and none after four, 6.0 minutes; key hold in the ECO's own extraction from -24.2 to +4.5 ps; that ECO's sign-off (not recorded) passed every check but `record`; the same ECO in `make signoff` at 73e2689 (above) |
+| f12ac2a | in `make signoff` the slice's sign-off waits for the top's floorplan only, not its whole route, for the supply sources check | in `make signoff` at 73e2689 the slice's sign-off started at 03:16 UTC after the top's route, the slice's ECO ended at 03:53 and only then could the top's ECO start, 35 minutes after the top's parasitics run (03:18); not yet run |
 
 ## Targets and results
 
-Base revision and the slice's ECO: `make signoff` from a clean clone of
-0940de0 at 8 threads (section Where the design stands; runs/top_backend.rst,
-``make signoff`` at 0940de0). The top's ECO has had no whole sign-off on
-the current scripts: its rows give the latest runs and name them. Release
-1.0's table is in runs/history.md. Figures at SS in `func` unless named;
-hold at FF.
+From `make signoff` in a clean clone of 73e2689 at 8 threads (section Where
+the design stands), but for the base top, whose recorded sign-off run there
+was killed: its rows give the `--release` run on the same results and the
+recorded row of 0940de0, which has the same figures. Release 1.0's table is
+in runs/history.md. Figures at SS in `func` unless named; hold at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, `eamt_slice` | 1.0 ns | setup +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; `--release` not run | `make signoff` at 0940de0 (`slice_signoff`) |
+| core clock at SS, `eamt_slice` | 1.0 ns | setup +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; `--release` PASS | `make signoff` at 73e2689 (`slice_signoff`) and its `--release` run |
 | slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | results +34.3 ps, keys +67.8 ps (the ECO script's report on the sign-off parasitics) | same run, `eco_slice` step |
-| core clock at SS, `eamt_top` | 1.0 ns | setup +44.9 ps, hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), no pin over the slew limit; SIGNOFF PASS, 28 checks, recorded; `--release` not run | `make signoff` at 0940de0 (`top_signoff`) |
-| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +15.3 ps, hold +19.9 ps; FF setup +297.1 ps, hold +4.0 ps: FLAT PASS | `make signoff` at 0940de0 (`flat_timing`) |
+| core clock at SS, `eamt_top` | 1.0 ns | setup +44.9 ps, hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), no pin over the slew limit; `--release` SIGNOFF PASS, 29 checks (`record` against the 0940de0 row among them) | `--release` on the results of `make signoff` at 73e2689, whose own `top_signoff` was killed; recorded at 0940de0 |
+| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +15.3 ps, hold +19.9 ps; FF setup +297.1 ps, hold +4.0 ps: FLAT PASS | `make signoff` at 73e2689 (`flat_timing`) |
 | clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 536.3 ps (mean 503.8), skew 79.6 ps; FF at most 413.8 ps (mean 383.4), skew 74.7 ps: met | same step |
 | slice clock insertion and spread | 300 ps, 50 ps | 200.2 to 267.4 ps at SS in the slice's view, registers 218.0 to 252.6 ps behind the slice's first clock cell in flat timing (34.6 ps); the slice's clock skew at sign-off 34.5 ps | views and `flat_timing` of `make signoff` at e9f10ff; skew from `slice_signoff` at 0940de0 |
-| throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst; sign-off `bench` at 0940de0 |
-| latency, key to result | at most 26 cycles | 24 | bench run workload; sign-off `bench` at 0940de0 |
+| throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst; sign-off `bench` at 73e2689 |
+| latency, key to result | at most 26 cycles | 24 | bench run workload; sign-off `bench` at 73e2689 |
 | cells | about 114,000 | 116,202 at synthesis (`NUM_DOMAINS` 6) | runs/synthesis_domains.rst |
 | slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
 | die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
-| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51% | sign-off `ir`, `make signoff` at 0940de0 |
+| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51%, ECO top 1.51% | sign-off `ir`, `make signoff` at 73e2689 and the top's `--release` run |
 | power at TT, workload | none | slice 43.48 mW, top 183.01 mW with the slices (estimates: the SRAMs have typical models only) | sign-off `power`, same runs |
-| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.3% (915 of 12,474 cells) | `make signoff` at 0940de0 (`slvt_*` steps) |
-| scan chains | flushed | slice and top FLUSH PASS; 18 chains at the top, longest 1,691 flops | `scan_flush_*` steps, same run |
-| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, 28 checks, `frozen` among them, recorded; `--release` not run | `make signoff` at 0940de0 (`eco_slice`, `eco_slice_signoff`) |
-| ECO revision, top: keys at 550 ps, results at 500 ps | slack 0 or more, at most 10% of the top's cells changed | not signed off. Latest whole ECO (b0c383e and 4c400ab on the relC base, views without derates): routing, frozen, slack and electrical PASS, setup +25.1 ps, hold +4.9 ps, 1,161 of 12,672 cells (9.16%); DRC, LVS and the rest not run. On the derated views (second 0940de0 build): 1,146 of 12,474 cells (9.19%), route stopped | runs/eco.rst, The whole ECO with the buffer rule, and The ECO on the derated views |
-| ECO revision, flat timing | slack 0 or more, insertion and skew as the base | FLAT PASS on the relC ECO at c627b1c: SS setup +6.4 ps, hold +19.9 ps; FF setup +196.9 ps, hold +4.0 ps; insertion and skew as its base's; not run on the current scripts | runs/history.md (The top rebuilt from its repair after routing at cffa2a5) |
+| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.3% (915 of 12,474 cells) | `make signoff` at 73e2689 (`slvt_slice`); the top's on its `--release` layout, by hand |
+| scan chains | flushed | slice and top FLUSH PASS; 18 chains at the top, longest 1,691 flops | `scan_flush_*` steps of `make signoff` at 73e2689 |
+| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, `frozen` among its checks, recorded; `--release` PASS, 29 checks | `make signoff` at 73e2689 (`eco_slice`, `eco_slice_signoff`) and its `--release` run |
+| ECO revision, top: keys at 550 ps, results at 500 ps | slack 0 or more, at most 10% of the top's cells changed | setup +4.7 ps (`key1_tag[11]` into `u_slice1`), hold +0.9 ps; 1,029 of 12,474 cells changed (8.25%), flops and macros unchanged; SIGNOFF PASS, 29 checks, recorded; `--release` not run | `make signoff` at 73e2689 (`eco_top`, `eco_top_signoff`, `eco_count`) |
+| ECO revision, flat timing | slack 0 or more, insertion and skew as the base | SS setup -21.3 ps on `key2_addr[8]` into `u_slice2` (hold +19.9 ps): FLAT FAIL, in signoff/pending; FF setup +200.9 ps, hold +2.5 ps; insertion at most 536.2 ps, skew 79.5 ps at SS, as the base | `make signoff` at 73e2689 (`flat_timing_eco`) |
 | mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
 | RTL coverage | 90% of lines and branches | slice 99.3% and 99.0%, top 99.0% and 98.6% | `signoff run --only coverage`, in CI |
 
 ## Hand-off
 
-The hand-off of the 0940de0 build did not run, since it needs the top's
-ECO. `make handoff` (the `handoff` step of `make signoff-eco` at 06b2cf7) wrote
+The hand-off step of the 73e2689 build had not ended when its run was
+stopped, and that of the 0940de0 build did not run. `make handoff` (the `handoff` step of `make signoff-eco` at 06b2cf7) wrote
 44 views, HANDOFF PASS, with their SHA-256 sums in
 build/handoff/MANIFEST.sha256 (copied to runs/handoff_manifest.txt). For each
 revision (build/handoff/base, build/handoff/eco) and each level (`eamt_slice`,
@@ -162,38 +143,30 @@ ECO (`make eco-count-bad`) and the hand-off (`make handoff-bad`). Coverage and
 mutants run in CI. The review of the closure changes is in
 doc/design_review.rst (C1 to C8).
 
-Open (signoff/pending is empty since the rule check of b0c383e):
+Open (signoff/pending holds one row, the ECO revision's flat timing):
 
-- the top's ECO revision is not signed off. Release 1.0's ECO (06b2cf7,
-  whole-level route) missed setup and slew; the held route since then left
-  corner-spacing markers between new and held wires (16 at 105ee5b, 4 at
-  851db25, 3 on the top rebuilt at cffa2a5). With the rule check after the
-  splice (b0c383e) the relC ECO's markers went, and its sign-off failed
-  only on the pending row that had nothing left under it. The whole ECO
-  with both parts of the rule (runs/eco.rst, The whole ECO with the buffer
-  rule) passed the routing, frozen, slack and electrical checks (setup
-  +25.1 ps, hold +4.9 ps, 1,161 of 12,672 cells changed), but DRC, LVS and
-  the other checks did not run on it. On the derated slice views the ECO
-  has run only up to its detailed route (stopped, runs/eco.rst);
-- no single `make signoff` run has passed both revisions: at e9f10ff its top
-  ECO was stopped by hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the
-  top's route stopped with DRT-1231, at 851db25 the base's flat timing missed
-  by 2.1 ps and the top's ECO by 8.5 ps, at 432a98c (run outside this
-  checkout) 19 of 20 passed, the top's ECO failing on one M3 corner-spacing
-  marker, and at 0940de0 every base step and the slice's ECO passed and the
-  top's ECO was stopped at its start, since the whole run needs about six
-  and a half hours at 8 threads. Release 1.1 is not made and not tagged;
-- the run time of `make signoff`: slice 98 min, top 81 min, then the top's
-  ECO (about two hours, most of it in the detailed router's guide-tile
-  iterations on one thread) and its sign-off (about an hour) in series.
-  9195a03 takes the base top's sign-off off that path; the ECO's route is
-  the next cause to take on;
-- two whole `make signoff` builds with the same stage hashes and hand-off
-  sums: the base revision of both levels repeated in two whole builds at
-  0940de0, but the ECO revision and the hand-off of two builds have not
-  been compared;
-- `--release` has not run on the 0940de0 results, and that of the top's ECO
-  revision has not passed on any build.
+- no single `make signoff` run has passed every step. At 73e2689 the top's
+  ECO signed off (`eco_top_signoff`, above), but the base top's recorded
+  sign-off run was killed for memory, so `slvt_top` and `outline_top` did
+  not run in it; its `--release` run on the same results passed, with the
+  figures of the 0940de0 row. Earlier runs: at e9f10ff the top ECO was
+  stopped by hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the top's
+  route stopped with DRT-1231, at 851db25 the base's flat timing missed by
+  2.1 ps and the top's ECO by 8.5 ps, at 432a98c (run outside this
+  checkout) 19 of 20 passed, and at 0940de0 the top's ECO was stopped at
+  its start. Release 1.1 is not made and not tagged;
+- `--release` has not run on the top's ECO revision: it must follow the
+  recorded run, whose row it compares with;
+- the run time of `make signoff`: at 73e2689, 5 h 13 min to the end of the
+  top ECO's sign-off with other runs beside it. The reorder after 73e2689
+  (f12ac2a) takes about 35 minutes off its critical path and has not run yet. Running
+  `--release` runs beside it needs more than the machine's 47 GB at times;
+- two whole builds with the same stage hashes and hand-off sums: the base
+  revision of both levels repeated in two builds at 0940de0, and the
+  73e2689 build's base equals them in every sign-off figure; the top's ECO of
+  73e2689 built twice on that base had the same hashes for every result but
+  the dated intermediate GDS (runs/stage_hashes_73e2689_eco_top_first.txt and
+  _second.txt). Two hand-offs have not been compared.
 
 Weaknesses found and not yet mended:
 
@@ -207,17 +180,18 @@ Weaknesses found and not yet mended:
   a84e695 and at 0940de0 (the same layout), but at hold +0.9 ps at FF on a
   scan input into a slice: the repair after routing stopped short of its
   5 ps margin (RSZ-0064 in rounds 2 and 3, hold -0.2 ps in its own
-  analysis). The ECO's script on the derated views left hold at -5.9 ps in
-  its repair's own table before routing (RSZ-0064, 10 hold buffers); its
-  hold swap after routing has not run on those views;
+  analysis);
 - the held ECO route's later rounds, which let go the held nets named in
-  the router's violations, have never been needed by a whole ECO (each
-  first round ended with none), and the one test of them crashed: with the
-  first round stopped after four iterations at 40 violations (span nets
-  against held counter nets, the slices and VSS), letting go the held nets
-  stopped OpenROAD with signal 11 in the incremental global route's
-  `addDirtyNet` (runs/eco.rst, The ECO on the derated views). A first round
-  that ends with violations would stop the ECO there;
+  the router's violations, have never been needed by a whole ECO. Their
+  first version crashed in a test (signal 11 in the incremental global
+  route's `addDirtyNet`); since 73e2689 they give the let-go nets guides
+  over their old shapes instead, and that code has not run;
+- the top ECO's key paths have a narrow window between the slices' setup
+  and hold constraints at 550 ps input delay: +0.2 ps setup and +4.5 ps
+  hold in the ECO's own extraction, +4.7 ps and +0.9 ps (the latter on a
+  scan input, as in the base) in sign-off's; the setup repair at the
+  placement made no move on the 280 key endpoints under its 50 ps margin
+  (RSZ-0062);
 - in the top's repair after routing, the later rounds found 72 and 28 nets
   without wires outside the selection, which were routed; what took their
   wires out is not known, and setup ended at +27.0 ps against +41.4 ps with
