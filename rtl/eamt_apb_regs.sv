@@ -1,6 +1,7 @@
 module eamt_apb_regs (
   input  logic         pclk,
   input  logic         reset_n,
+  input  logic         active,
   input  logic         scan_en,
 
   input  logic         apb_psel,
@@ -46,6 +47,8 @@ module eamt_apb_regs (
   logic [31:0] stage_data3;
   logic        stage_pending;
   logic        transfer;
+  logic        response_ready;
+  logic        response_error;
 
   // address decode
   logic [9:0] word;
@@ -77,6 +80,8 @@ module eamt_apb_regs (
   // access classes, decided once per transfer
   // A transfer whose setup phase fell in the reset is taken up in its access
   // phase after the release, so that the master is never left without pready.
+  // Setup waits for active rather than reset_n, because the internal reset
+  // arrives two edges after presetn falls.
   logic setup;
   logic local_read;
   logic local_write;
@@ -84,7 +89,7 @@ module eamt_apb_regs (
   logic local_response;
   logic [31:0] local_data;
 
-  assign setup = reset_n && apb_psel && !transfer;
+  assign setup = active && apb_psel && !transfer;
   assign local_read = !apb_pwrite && (id_hit || index_hit || length_hit || data0_hit || data1_hit || data2_hit || data3_hit);
   assign local_write = apb_pwrite && (index_hit || length_hit || data0_hit || data1_hit || data2_hit);
   assign bridge_access = apb_pwrite ? (data3_hit || ctrl_hit) : (status_hit || count_hit);
@@ -119,8 +124,8 @@ module eamt_apb_regs (
     if (!reset_n) begin
       transfer <= 1'b0;
       stage_pending <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
     end else begin
       if (setup) begin
         transfer <= 1'b1;
@@ -131,23 +136,27 @@ module eamt_apb_regs (
       end
 
       if (local_response) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= !(local_read || local_write);
+        response_ready <= 1'b1;
+        response_error <= !(local_read || local_write);
       end
 
       if (access_done) begin
         stage_pending <= 1'b0;
-        apb_pready <= 1'b1;
-        apb_pslverr <= access_error;
+        response_ready <= 1'b1;
+        response_error <= access_error;
       end
 
-      if (apb_psel && apb_penable && apb_pready) begin
+      if (apb_psel && apb_penable && response_ready) begin
         transfer <= 1'b0;
-        apb_pready <= 1'b0;
-        apb_pslverr <= 1'b0;
+        response_ready <= 1'b0;
+        response_error <= 1'b0;
       end
     end
   end
+
+  // A response registered before the internal reset arrived is never shown.
+  assign apb_pready = response_ready && active;
+  assign apb_pslverr = response_error && active;
 
   // read data
   logic read_load;

@@ -2,7 +2,8 @@ module eamt_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic active
 );
 
   logic sync1;
@@ -29,5 +30,10 @@ module eamt_reset_sync (
     stage1 <= released;
     reset_out_n <= stage1;
   end
+
+  // Low from the fall of reset_in_n until reset_out_n is released, so that a
+  // port can stop answering before the internal reset arrives two edges later.
+  // In test mode it falls at the first edge, with stage1.
+  assign active = (test_mode || sync2) && stage1 && reset_out_n;
 
 endmodule

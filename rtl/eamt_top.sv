@@ -76,20 +76,23 @@ module eamt_top (
   // resets
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_active;
   logic core_reset_pclk_n;
 
   eamt_reset_sync u_core_reset (
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(core_reset_n)
+    .reset_out_n(core_reset_n),
+    .active()
   );
 
   eamt_reset_sync u_apb_reset (
     .clk(pclk),
     .reset_in_n(presetn),
     .test_mode(test_mode),
-    .reset_out_n(apb_reset_n)
+    .reset_out_n(apb_reset_n),
+    .active(apb_active)
   );
 
   // lets the APB half see even a short core reset
@@ -97,7 +100,8 @@ module eamt_top (
     .clk(pclk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),
-    .reset_out_n(core_reset_pclk_n)
+    .reset_out_n(core_reset_pclk_n),
+    .active()
   );
 
   // APB slave
@@ -115,6 +119,7 @@ module eamt_top (
   eamt_apb_regs u_apb_regs (
     .pclk(pclk),
     .reset_n(apb_reset_n),
+    .active(apb_active),
     .scan_en(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),

@@ -1421,6 +1421,8 @@ module eamt_top_tb;
     commit();
     wait_batch_done();
     pass_all_keys(20);
+
+    run_presetn_cases();
   endtask
 
   // The case's results after its third batch take the rst_n before it into account, so after the
@@ -1579,6 +1581,121 @@ module eamt_top_tb;
       commit();
       wait_batch_done();
       pass_all_keys(10);
+    end
+
+    run_presetn_cases();
+  endtask
+
+  // One access driven by hand around a presetn pulse, optionally with a bridged STATUS read
+  // in flight that the master drops when presetn falls. P0 is the first rising pclk edge after
+  // the fall.
+  //   A: presetn rises between P0 and P1, the access is set up at P1
+  //   B: presetn is low for 2 ns between P0 and P1, the access is set up at P1
+  //   C: the access is set up at P0, while presetn stays low for three more periods
+  // No pready may come before the slave has left reset. The access is then taken as a new setup
+  // phase and completes at the second edge after the release, with its own data.
+  task automatic access_across_presetn(input string pulse, input bit write, input logic [11:0] address,
+                                       input logic [31:0] data, input bit interrupt, input int lead);
+    string what;
+    bit released;
+    int edges;
+    longint done_edge;
+    what = $sformatf("case %s read of %03h", pulse, address);
+    if (write)
+      what = $sformatf("case %s write of %03h", pulse, address);
+    if (interrupt)
+      what = {what, " after an interrupted STATUS read"};
+    if (test_mode)
+      what = {what, " in test_mode"};
+    if (interrupt) begin
+      @(negedge pclk);
+      apb_claimed = 1'b1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_paddr = ADDR_STATUS;
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      repeat (lead) @(negedge pclk);
+    end
+    @(negedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    apb_claimed = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    staged_word_known = '{default: 1'b0};
+    released = 1'b0;
+    case (pulse)
+      "A": begin
+        presetn_release();
+        released = 1'b1;
+      end
+      "B": begin
+        presetn = 1'b1;
+        @(posedge pclk);
+        #2.0;
+        presetn = 1'b0;
+        #2.0;
+        presetn = 1'b1;
+        presetn_rise_edge = pclk_cycle;
+        released = 1'b1;
+      end
+      default: ;
+    endcase
+
+    // setup phase at the next rising edge
+    #0.5;
+    apb_claimed = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+
+    // pready seen 0.1 ns before each later edge
+    edges = 0;
+    done_edge = 0;
+    while (done_edge == 0 && edges < 40) begin
+      @(pclk_cycle);
+      #0.1;
+      edges++;
+      if (apb_pready === 1'b1) begin
+        done_edge = pclk_cycle;
+        if (!released)
+          fail($sformatf("%s: pready while presetn is low", what));
+        else if (done_edge - presetn_rise_edge != apb_release_edges + 2)
+          fail($sformatf("%s: completed at pclk edge %0d after presetn rose, expected %0d", what,
+                         done_edge - presetn_rise_edge, apb_release_edges + 2));
+        if (apb_pslverr !== 1'b0 || (!write && apb_prdata !== data))
+          fail($sformatf("%s: gave %08h with pslverr %b", what, apb_prdata, apb_pslverr));
+      end else if (pulse == "C" && edges == 3) begin
+        presetn_release();
+        released = 1'b1;
+      end
+    end
+    if (done_edge == 0)
+      fail($sformatf("%s: no pready 40 pclk edges after setup", what));
+    apb_claimed = 1'b0;
+    if (!released)
+      presetn_release();
+    @(negedge pclk);
+    if (write)
+      apb_expect(address, 32'hffff_ffff, data);
+  endtask
+
+  // each case with a write and a read
+  task automatic run_presetn_cases();
+    access_across_presetn("A", 1'b1, ADDR_BATCH_LEN, 32'h55, 1'b0, 0);
+    access_across_presetn("A", 1'b0, ADDR_ID, ID_VALUE, 1'b1, 3);
+    if (!test_mode) begin
+      access_across_presetn("B", 1'b1, ADDR_STAGE_INDEX, 32'h55, 1'b0, 0);
+      access_across_presetn("B", 1'b0, ADDR_ID, ID_VALUE, 1'b1, 3);
+      access_across_presetn("C", 1'b1, ADDR_BATCH_LEN, 32'h2a, 1'b0, 0);
+      access_across_presetn("C", 1'b0, ADDR_ID, ID_VALUE, 1'b0, 0);
     end
   endtask
 
