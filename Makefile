@@ -2,7 +2,7 @@ PYTHON ?= python3
 JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all check stage-hashes stage-hashes-bad cases model model-test reset-xcheck reset-xcheck-bad vt-share vt-share-bad
+.PHONY: all check sram-libs sram-libs-bad stage-hashes stage-hashes-bad cases model model-test reset-xcheck reset-xcheck-bad vt-share vt-share-bad
 
 all: check
 
@@ -30,6 +30,15 @@ vt-share-bad:
 
 check:
 	bash scripts/ci_check.sh
+
+# the SRAMs' Liberty for sign-off, without the kit's internal power
+SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram7_256x32.lib fakeram_256x128.lib)
+
+sram-libs:
+	$(PYTHON) scripts/sram_libs.py build/sram_libs $(SRAM_LIBS)
+
+sram-libs-bad:
+	bash tests/sram_libs_fails.sh
 
 # hashes of every stage's results in build/, to compare two builds
 stage-hashes:

@@ -26,6 +26,8 @@ step() {
 
 
 step model_tests make model-test
+step sram_libs make sram-libs
+step sram_libs_fail_on_bad_input make sram-libs-bad
 step reset_xcheck make reset-xcheck
 step reset_xcheck_fails_on_bad_input make reset-xcheck-bad
 step slice_function signoff run signoff/eamt_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice

@@ -1,16 +1,17 @@
 FLOW_BUILD ?= build/flow
 POWER_SOURCES ?= signoff/eamt_slice.sources.toml
+POWER_TOP_SOURCES ?= signoff/eamt_top.sources.toml
 
 .PHONY: signoff signoff-eco handoff handoff-bad flat-timing flat-timing-bad outline-check outline-check-bad power-sources power-sources-bad \
 	pictures
 
 # every level to GDS, both sign-off runs and the own checks; takes hours
 signoff:
-	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) POWER_TOP_SOURCES=$(POWER_TOP_SOURCES) bash scripts/signoff_all.sh
 
 # the ECO revision's steps again, on the base results of the last make signoff
 signoff-eco:
-	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) bash scripts/signoff_all.sh eco
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) POWER_SOURCES=$(POWER_SOURCES) POWER_TOP_SOURCES=$(POWER_TOP_SOURCES) bash scripts/signoff_all.sh eco
 
 # GDS, netlist, parasitics and constraints of both levels, the slice's LEF and Liberty
 handoff:
@@ -35,11 +36,12 @@ outline-check:
 outline-check-bad:
 	OUTLINE_START=$(FLOW_BUILD)/eamt_slice/2_floorplan.odb bash tests/outline_check_fails.sh
 
-# the slice's feed points where the top's M7 straps cross its M6 pins, for its
-# sign-off configuration; the straps are laid in the top's floorplan
+# the slice's feed points where the top's M7 straps cross its M6 pins, and the
+# top's where the chip's M8 straps cross its M7 straps, for their sign-off
+# configurations; the straps are laid in the top's floorplan
 power-sources:
 	POWER_TOP_DB=$(FLOW_BUILD)/eamt_top/2_floorplan.odb POWER_SLICE_DB=$(FLOW_BUILD)/eamt_slice/6_final.odb \
-	  POWER_SOURCES=$(POWER_SOURCES) openroad -no_init -no_splash -exit scripts/power_sources.tcl
+	  POWER_SOURCES=$(POWER_SOURCES) POWER_TOP_SOURCES=$(POWER_TOP_SOURCES) openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 power-sources-bad:
 	POWER_TOP_DB=$(FLOW_BUILD)/eamt_top/2_floorplan.odb POWER_SLICE_DB=$(FLOW_BUILD)/eamt_slice/6_final.odb \

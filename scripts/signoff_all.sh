@@ -103,10 +103,14 @@ outline() {
 sources() {
   POWER_TOP_DB=$flow/eamt_top/2_floorplan.odb POWER_SLICE_DB=$flow/eamt_slice/6_final.odb \
     POWER_SOURCES=${POWER_SOURCES:-signoff/eamt_slice.sources.toml} \
+    POWER_TOP_SOURCES=${POWER_TOP_SOURCES:-signoff/eamt_top.sources.toml} \
     openroad -no_init -no_splash -exit scripts/power_sources.tcl
 }
 
 eco_vars=(-D base=$flow -D eco=$eco -D signoff=$results)
+
+# the SRAMs' Liberty that every sign-off run reads
+now sram_libs "" make sram-libs
 
 # base revision
 # Each sign-off run writes its figures to runs/signoff.csv (--record), which
@@ -123,14 +127,14 @@ if [ "$part" = all ]; then
   now slice_route "" make slice-route
   now top_floorplan "slice_route" make top-floorplan
   now power_sources "slice_route top_floorplan" sources
-  later slice_signoff "slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
+  later slice_signoff "sram_libs slice_route power_sources" signoff run signoff/eamt_slice.toml --record --out $results/eamt_slice
   now top_route "top_floorplan" make top-route
-  later top_signoff "top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
+  later top_signoff "sram_libs top_route slice_signoff" signoff run signoff/eamt_top.toml --record --out $results/eamt_top
   # The sign-off command's parasitics check alone writes the same SPEF files
   # as the whole run (compared at a84e695, each file the same but for its
   # date line) in under two minutes, so the top's ECO, which reads them,
   # starts beside the base's sign-off run instead of an hour after it.
-  later top_parasitics "top_route" signoff run signoff/eamt_top.toml --only parasitics --out $results/eamt_top-parasitics
+  later top_parasitics "sram_libs top_route" signoff run signoff/eamt_top.toml --only parasitics --out $results/eamt_top-parasitics
 fi
 
 # ECO revision: each level's script on a copy of its routed database, with
@@ -138,13 +142,13 @@ fi
 # the slice's sign-off run, and the top's parasitics run (in `make
 # signoff-eco`, the top's sign-off run of the last `make signoff`)
 later eco_slice "slice_signoff" make eco-slice
-later eco_slice_signoff "eco_slice" signoff run signoff/eamt_slice_eco.toml "${eco_vars[@]}" --record --out $results/eamt_slice-eco
+later eco_slice_signoff "sram_libs eco_slice" signoff run signoff/eamt_slice_eco.toml "${eco_vars[@]}" --record --out $results/eamt_slice-eco
 if [ "$part" = all ]; then
   later eco_top "top_parasitics eco_slice" make eco-top ECO_TOP_PARASITICS=$results/eamt_top-parasitics/parasitics
 else
   later eco_top "top_signoff eco_slice" make eco-top
 fi
-later eco_top_signoff "eco_top eco_slice_signoff" signoff run signoff/eamt_top_eco.toml "${eco_vars[@]}" --record --out $results/eamt_top-eco
+later eco_top_signoff "sram_libs eco_top eco_slice_signoff" signoff run signoff/eamt_top_eco.toml "${eco_vars[@]}" --record --out $results/eamt_top-eco
 
 # the own checks of the base revision
 if [ "$part" = all ]; then

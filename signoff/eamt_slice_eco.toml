@@ -15,12 +15,25 @@ gds = "$eco/eamt_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/sram_libs/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/sram_libs/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/sram_libs/fakeram_256x128.lib"
+
+# The fakeram Liberty gives every size the same clock energy, about 2.8 mW
+# at 1 GHz. Power and IR drop count each SRAM at the requirements' figure
+# instead: make sram-libs copies the Liberty without its internal power, and
+# macro_mw adds the figure to what is left (leakage, and the read data
+# nets' switching).
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram_256x128 = 3.5
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = "signoff/eamt_top.limits.toml"
+include = ["signoff/eamt_top.limits.toml", "signoff/eamt_top.sources.toml"]
 design = "design.json"
 name = "eamt_top-$variant"
 
@@ -15,12 +15,15 @@ gds = "$eco/eamt_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/sram_libs/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/sram_libs/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "build/sram_libs/fakeram_256x128.lib"
 
 [[macro]]
 name = "eamt_slice"
@@ -28,6 +31,16 @@ lef = "$eco/eamt_slice/final_views/eamt_slice.lef"
 gds = "$eco/eamt_slice/6_final.gds"
 lib = { slow = "$eco/eamt_slice/final_views/eamt_slice_SS.lib", fast = "$eco/eamt_slice/final_views/eamt_slice_FF.lib", typical = "$eco/eamt_slice/final_views/eamt_slice_TT.lib" }
 report = "$signoff/eamt_slice-eco/report.json"
+
+# The fakeram Liberty gives every size the same clock energy, about 2.8 mW
+# at 1 GHz. Power and IR drop count each SRAM at the requirements' figure
+# instead: make sram-libs copies the Liberty without its internal power, and
+# macro_mw adds the figure to what is left (leakage, and the read data
+# nets' switching).
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram_256x128 = 3.5
 
 [[mode]]
 name = "func"

@@ -4,9 +4,10 @@ export PLACE_DENSITY = 0.50
 # channels, so routability-driven placement only costs time
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Ports get a plain buffer. The smallest buffer that the resizer finds is
-# the delay cell HB1xp67, once the layout stages free the HB cells.
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
+# Ports get the LVT BUFx4 that the slice's port budgets assume. The
+# smallest buffer that the resizer finds is the delay cell HB1xp67, once the
+# layout stages free the HB cells.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 
 # No chain may end on a synchronizer's first stage, since the chain's last
 # flop drives a port: the first run ended the pclk chain on the bridge's.

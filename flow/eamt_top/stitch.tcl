@@ -192,5 +192,5 @@ utl::info FLW 917 "[remove_idle_ties] idle tie cells removed"
 
 # The pclk chain ends on a flop that also feeds logic, and the port, tied
 # low in the netlist, had no buffer from the placer (be1f964's sign-off).
-utl::info FLW 974 "[buffer_bare_outputs BUFx4_ASAP7_75t_R] scan outputs given a buffer of their own"
+utl::info FLW 974 "[buffer_bare_outputs BUFx4_ASAP7_75t_L] scan outputs given a buffer of their own"
 estimate_parasitics -placement
