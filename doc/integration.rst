@@ -189,10 +189,13 @@ Power
 -----
 
 The block has one supply net and one ground net on M7 straps over the whole die,
-at a pitch of at most 20 um. The chip feeds it where its M8 straps cross those
-M7 straps; those crossings are the supply sources of the sign-off runs (the
-slice's are where the top's M7 straps cross its M6 pins, written by
-``make power-sources``). The block's static IR drop is at most 3% per rail from
+each net every 10.8 um. The chip feeds it where its M8 straps cross those M7
+straps. The sign-off runs take the crossings with chip M8 straps that run east
+to west, each net every 20 um, VDD at 10 um and VSS at 20 um above the block's
+south edge and every 20 um from there, as the top's supply sources, so the
+chip's M8 grid must be at least that dense over the block. A slice's sources
+are where the top's M7 straps cross its M6 pins. ``make power-sources`` writes
+both. The block's static IR drop is at most 3% per rail from
 those crossings to the cells, of which the top takes 2.0% and each slice 1.0%.
 The block routes signals on M1 to M7, so the chip may use M8 and above over it.
 
@@ -212,9 +215,12 @@ The block routes signals on M1 to M7, so the chip may use M8 and above over it.
      - 1.51% (the worse rail)
      - sign-off run of the top in ``make signoff`` from a clean checkout of e9f10ff
 
-The SRAMs have typical models only, with 2.0 mW counted for each 256x32 or
-256x64 and 3.5 mW for each 256x128, so every power and IR figure above is an
-estimate, and so is the timing of every path that starts or ends at an SRAM.
+Power and IR drop count 2.0 mW for each 256x32 or 256x64 SRAM and 3.5 mW for
+each 256x128, with their leakage and the switching of their read data. The
+kit's fakeram Liberty, whose clock energy is the same for every size, is read
+without its internal power (``make sram-libs``). The SRAMs have typical models
+only, so every power and IR figure above is an estimate, and so is the timing of
+every path that starts or ends at an SRAM.
 
 Views delivered
 ---------------

@@ -40,14 +40,19 @@ also take the slice's ``rst_n`` input, which is what the pin register takes at
 the same edge, so the result port clears on the edge at which the pin register
 enters reset, directly from its flip-flops. Ports and logic therefore enter and
 leave reset on the same clock edge. Only this chain is used for synchronous
-resets, port gating and clock-gate enables.
+resets, port gating and clock-gate enables, except at the APB slave, described
+below.
 
 At the lookup ports, ``keyN_ready`` and ``resN_valid`` fall after the fourth rising
 edge of ``clk`` that follows the fall of ``rst_n``, so the fifth edge accepts no key
 and gives no result. ``keyN_ready`` rises after the sixth rising edge that follows
 the rise of ``rst_n``, so the seventh edge is the first that can accept a key. In
 the ``pclk`` domain the APB slave leaves reset after the fourth rising edge of
-``pclk`` that follows the rise of ``presetn``.
+``pclk`` that follows the rise of ``presetn``. It stops answering when ``presetn``
+falls, two edges before its internal reset arrives: from the fall until it
+leaves reset it takes no setup phase and holds ``apb_pready`` and
+``apb_pslverr`` low, gated by the synchronizer's second stage and both ordinary
+flip-flops.
 
 After ``rst_n`` rises, the bridge serves an access to a ``clk`` register whose
 setup phase is sampled at the sixth rising edge of ``pclk`` that follows the rise,
@@ -59,12 +64,17 @@ releases its copy of the core reset.
 In ``test_mode`` the synchronizers are bypassed and ``rst_n`` and ``presetn`` act
 as synchronous resets through the two ordinary flip-flops, so release comes two
 edges earlier: the fifth ``clk`` edge after ``rst_n`` rises is the first that can
-accept a key, the APB slave leaves reset after the second ``pclk`` edge after
+accept a key, the APB slave stops answering after the first ``pclk`` edge at
+which ``presetn`` is low and leaves reset after the second ``pclk`` edge after
 ``presetn`` rises, and the bridge serves a ``clk`` register access whose setup
 phase is sampled at the fourth ``pclk`` edge after ``rst_n`` rises or later. In
 ``test_mode`` ``rst_n`` must stay low across at least one rising edge of ``pclk``,
 because without the synchronizer's asynchronous assertion the bridge sees a
 shorter pulse only at the ``clk`` side and stays out of service.
+
+``pclk`` may stop while no APB access is in progress. Lookups and a committed
+batch run on ``clk`` alone, and after ``rst_n`` the bridge serves again only once
+``pclk`` runs.
 
 Test ports
 ----------
@@ -345,7 +355,8 @@ bits 107:104, and bits 127:108 zero (ignored).
      - ignored
      - bits 95:0, address bits 127:32 of the /96
 
-Entries to targets 0 to 10 take a write slot, which travels down the pipeline and
+Data bits above a target's field are ignored. Entries to targets 0 to 10 take a
+write slot, which travels down the pipeline and
 writes its SRAM or register when it reaches that stage, so writes never meet reads.
 Entries to targets 11 to 15 write the staged bank in the cycle after they arrive.
 An entry for a domain index at or above ``NUM_DOMAINS`` is ignored, and so are
@@ -443,15 +454,19 @@ core clock domain and back, and takes wait states (about six ``pclk`` cycles).
    * - 0x010 to 0x01C
      - ``STAGE_DATA0`` to ``STAGE_DATA3``
      - RW
-     - pclk
-     - entry bits 31:0, 63:32, 95:64 and 127:96; a write of ``STAGE_DATA3``
-       writes the whole entry at ``STAGE_INDEX`` through the bridge
+     - pclk, except a write of ``STAGE_DATA3``
+     - entry bits 31:0, 63:32, 95:64 and 127:96. A write of ``STAGE_DATA3``
+       writes the whole entry at ``STAGE_INDEX`` through the bridge, so it is a
+       ``clk`` access: it takes the bridge's wait states and is refused wherever
+       a ``clk`` register access is refused. A read of ``STAGE_DATA3`` answers
+       with no wait state.
    * - 0x020
      - ``CTRL``
      - WO
      - clk
-     - bit 0 commit: run a batch of ``BATCH_LEN`` entries; bit 1 snapshot: copy
-       all event counters into the snapshot registers
+     - bit 0 commit: run a batch of ``BATCH_LEN`` entries (the length is taken
+       at the commit); bit 1 snapshot: copy all event counters into the snapshot
+       registers. A write with neither bit set completes without effect.
    * - 0x024
      - ``STATUS``
      - RO
@@ -462,11 +477,13 @@ core clock domain and back, and takes wait states (about six ``pclk`` cycles).
      - ``COUNT[N][E]``
      - RO
      - clk
-     - snapshot of slice N's event counter E: 0 keys accepted, 1 hits,
+     - snapshot of slice N's event counter E: 0 keys accepted at the port
+       (re-entries are not counted), 1 hits,
        2 fallbacks, 3 misses, 4 hairpin results, 5 write slots
 
-Counters are 32 bits, count in the ``clk`` domain, wrap, and are cleared by
-``rst_n``. Each result counts once, by its code, and hairpin results count both as
+Counters are 32 bits, count in the ``clk`` domain and wrap. Counters and their
+snapshot registers are cleared by ``rst_n``, so ``COUNT`` reads zero until the
+first snapshot after ``rst_n``. Each result counts once, by its code, and hairpin results count both as
 a hairpin and by their code. Reads of other addresses return zero with
 ``apb_pslverr`` set, and so do writes to them, writes to read-only registers and
 reads of ``CTRL``. Register bits that the table does not name read as zero. After
@@ -486,15 +503,16 @@ An access that is refused completes with ``apb_pslverr`` high and has no effect.
      - refused; staging never changes during a batch
    * - commit while busy, or with ``BATCH_LEN`` 0 or above 256
      - refused
-   * - any ``clk`` register while the ``clk`` domain is in reset, or before the
-       bridge has come out of reset
+   * - any ``clk`` register access whose setup phase is sampled from the fall of
+       ``rst_n`` until the bridge serves again
      - refused, without wait states beyond those of the bridge
    * - a ``clk`` register access in progress when ``rst_n`` is asserted
      - completes refused, or completes normally if the ``clk`` side finished it
        before the reset reached the APB side; a staging write may or may not have
        been written, and a commit either does not run or runs and is stopped by
        the reset, so that no batch follows the reset in any case
-   * - an access that starts while ``presetn`` is asserted
+   * - an access that starts while ``presetn`` is asserted, or is in progress
+       when ``presetn`` is asserted
      - no response is given while the slave is in reset; after the slave leaves
        reset the access is taken as a new setup phase and answered
 
@@ -533,7 +551,9 @@ Resets alone
        take their reset values (empty roots, no valid domain, the RFC 6052 prefix
        64:ff9b::/96), version 0; a batch in progress stops and is not swapped;
        counters clear; SRAM contents are kept but no root reaches them; the APB
-       side keeps its registers, and an access in progress completes refused
+       side keeps its registers, and an access in progress completes refused.
+       Domain prefixes have no reset value, so software writes a domain's prefix
+       before it sets the domain's valid bit.
    * - ``presetn`` alone
      - the APB registers take their reset values; lookups, counters and a batch in
        progress go on; a bridge transfer in progress completes on the ``clk``

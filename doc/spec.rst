@@ -356,7 +356,7 @@ with edge E is in the pin register at E.
      - the staged bank of roots, domains, domain valid mask and RFC 6052 prefix
        takes the active bank at the next edge
    * - stream
-     - from H + ``HOLD_CYCLES`` + 1 at the earliest, one entry each edge, the
+     - from H + ``HOLD_CYCLES`` + 1, one entry each edge without a gap, the
        last at F - 3
      - an SRAM entry enters the key stage as a write slot at the next edge. A
        bank entry writes the staged bank at the next edge.
@@ -416,9 +416,8 @@ and the rule in Interface, Table updates with it.
 Cost of a batch
 ~~~~~~~~~~~~~~~
 
-Keys are not accepted from H + 2 to F - 1. When the entries follow the copy
-without a gap, a batch of N entries takes N + ``HOLD_CYCLES`` + 1 = N + 53 key
-slots from each slice, and 309 slots for the largest batch of 256 entries. The
+Keys are not accepted from H + 2 to F - 1. A batch of N entries takes exactly
+N + ``HOLD_CYCLES`` + 1 = N + 53 key slots from each slice, and 309 slots for the largest batch of 256 entries. The
 version flips N + 74 cycles after the hold reaches the slices.
 
 Rules for software
@@ -961,12 +960,16 @@ logic as over the SRAMs. M5 crosses both the
 horizontal M1 rails and the horizontal M6 straps, so every standard-cell row is
 connected (review R13), and it reaches the SRAMs' M4 supply pins. The top adds
 M7 straps over the whole die at a pitch of at most 20 um, the slices included,
-and is fed where the chip's M8 straps cross its M7 straps. A slice is fed where
+and is fed where the chip's M8 straps cross its M7 straps, each net every 20 um
+(Integration notes, Power). A slice is fed where
 the top's M7 straps cross its M6 pins, and its drop is computed with sources at
 those crossings, not along whole pins (review R9).
 
-The SRAMs count for IR drop with 2.0 mW for each 256x32 or 256x64 and 3.5 mW for
-the 256x128. A slice's SRAMs draw 21.5 mW, and the top's two staging SRAMs 4.0
+The SRAMs count for power and IR drop with 2.0 mW for each 256x32 or 256x64 and
+3.5 mW for the 256x128, added to their leakage and the switching of their read
+data. The kit's fakeram Liberty gives every size the same clock energy, about
+2.8 mW at 1 GHz, so sign-off reads a copy without its internal power
+(``make sram-libs``). A slice's SRAMs draw 21.5 mW, and the top's two staging SRAMs 4.0
 mW. Of a slice's 21.5 mW, 7.5 mW is in the result and record SRAMs at the east
 end, under the M7 tracks kept for the ECO revision's result buses. Fed only
 along the slice's M6, they alone would take about 2.4% of drop per rail (review
@@ -1030,6 +1033,7 @@ Port budgets
 The slice's budgets are derived from the top's. A key or result passes the top's
 port buffer and the channel, which take 50 ps together (about 40 ps for an LVT
 BUFx4 into 10 fF at SS, from the kit's Liberty, and a wire of at most 12 um).
+The top's port buffers are therefore the LVT BUFx4.
 The table-write bus and the slice's ``rst_n`` come from a top register in the
 channel beside the slice. Their 300 ps hold that register's clock-to-output,
 under 100 ps at SS, and the buffered wire along the slice's south edge. The
@@ -1316,8 +1320,9 @@ parasitics flat in sta at SS and FF and holds clock insertion through the
 hierarchy to 595 ps and skew to 100 ps. ``scripts/outline_check.tcl`` holds the
 slice's starting utilization to 53% and the top's channels to 12 um.
 ``scripts/power_sources.tcl`` writes the slice's supply sources where the top's
-M7 straps cross its M6 pins (review R9), with which sign-off's own IR check
-computes the slice's drop. Each has a case that must fail, under tests/.
+M7 straps cross its M6 pins (review R9), and the top's where the chip's M8
+straps cross its M7 straps, with which sign-off's own IR check computes each
+level's drop. Each has a case that must fail, under tests/.
 ``make signoff`` builds both levels from a clean checkout to GDS and runs the
 sign-off command and these scripts, and ``make handoff`` gathers the hand-off
 views. The record of the testbench and mutant runs is runs/function.rst.
