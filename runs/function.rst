@@ -140,6 +140,50 @@ of be1f964 still connects the slices' ``test_mode`` pins::
   error final/build: the bench does not build: %Error-PINNOTFOUND:
   .../gatesim/final/flat.sv:17457:3084: Pin not found: 'test_mode'
 
+The APB slave inside its reset
+------------------------------
+
+The ``pclk`` domain's internal reset is the reset synchronizer's output after two
+ordinary flip-flops, so it arrived two ``pclk`` edges after ``presetn`` fell, and
+after a pulse that covered no edge only once ``presetn`` had risen again. Until
+then the slave took setup phases, wrote its registers and registered a
+response, also the bridge's answer to an access that the master had dropped.
+Transfers completed inside the reset window, the reset then cleared what they
+had written, and a stale response could complete the next transfer. The bench
+did not see it: its reads across ``presetn`` were set up only once the internal
+reset had arrived.
+
+The reset synchronizer now also gives ``active``, low from the fall of its input
+(in ``test_mode`` from the first edge) until the internal reset is released, and
+the slave takes a setup phase and shows ``apb_pready`` and ``apb_pslverr`` only
+while it is high. The bench drives one access by hand around a ``presetn``
+pulse in three cases (A: a pulse across one edge, access set up at the next
+edge; B: a 2 ns pulse between two edges, set up at the next edge; C: set up as
+``presetn`` falls, which stays low for three more periods), each with a write that
+must read back and a read, the reads of A and B after a bridged ``STATUS`` read
+that the master drops at the fall. ``pready`` must stay low until the slave has
+left reset, and the access must then complete at the second edge after the
+release with its own data. ``reset_apb`` runs all six and ``test_mode`` the two of
+case A.
+
+Runs of the bench built as the sign-off command builds it, with
+``+max_errors=100``, on the RTL of 4e8b37f and of 571886d::
+
+  4e8b37f reset_apb   BENCH FAIL case A write of 008: completed at pclk edge 2 after presetn rose, expected 6
+                      BENCH FAIL case A read of 000 after an interrupted STATUS read: gave 00000302 with pslverr 0
+                      BENCH FAIL case B write of 004: completed at pclk edge 2 after presetn rose, expected 6
+                      BENCH FAIL case C read of 000: pready while presetn is low
+                      (11 failures in all)
+  4e8b37f test_mode   BENCH FAIL case A write of 008 in test_mode: completed at pclk edge 2 after presetn rose, expected 4
+                      (4 failures in all)
+  571886d reset_apb   BENCH PASS
+  571886d test_mode   BENCH PASS
+
+``signoff run signoff/eamt_top.toml --only lock,design,bench,coverage,mutants``
+on 571886d passed: all eleven bench runs, 515 of 520 lines and 215 of 218
+branches covered, 27 of 30 mutants caught in the whole draw and 19 of 20 in the
+control draw, with the survivors listed below unchanged.
+
 Survivors
 ---------
 
