@@ -36,11 +36,11 @@ report = "$signoff/eamt_slice-eco/report.json"
 # at 1 GHz. Power and IR drop count each SRAM at the requirements' figure
 # instead: make sram-libs copies the Liberty without its internal power, and
 # macro_mw adds the figure to what is left (leakage, and the read data
-# nets' switching).
+# nets' switching). The top's own SRAMs are the two 256x64 staging SRAMs;
+# the slices count with the power of their own sign-off runs, which count
+# theirs the same way.
 [power]
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_256x32 = 2.0
-macro_mw.fakeram_256x128 = 3.5
 
 [[mode]]
 name = "func"
