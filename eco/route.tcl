@@ -367,8 +367,13 @@ if {$route_mode eq "held"} {
   # Rounds of detailed routing until no violation is left or the rounds run
   # out. A held net named in a violation is let go after its round and
   # routed with the changed nets in the next (unhold_nets): its held wire
-  # may lie on a pin of a new cell, which no router can mend.
-  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+  # may lie on a pin of a new cell, which no router can mend. That has
+  # never worked: in make signoff at ae8f287 the let-go net's guides
+  # stopped the router (DRT-0215 on its pins, then DRT-0218) in the second
+  # scratch round, twice. One round is therefore the default, and what it
+  # leaves goes to the rule check after the splice, whose next scratch
+  # round routes the new net again around a box on the held one.
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 1}]
   for {set round 1} {$round <= $rounds} {incr round} {
     route_details [list -droute_end_iter 64 -output_drc $report -verbose 1]
     set channel [open $report]
