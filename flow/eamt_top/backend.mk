@@ -66,7 +66,7 @@ $(TOP_RESULTS)/5_2_route_repaired.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(addpre
 # threshold swaps on what the new wires left, without changing a wire
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_repaired.odb $(TOP_BACKEND)/route_swap.tcl
 	$(call orfs_top_backend,run RUN_SCRIPT=$(abspath $(TOP_BACKEND)/route_swap.tcl) RUN_LOG_NAME_STEM=5_2_route_swap)
-	grep "FLW-0981\|FLW-0989\|FLW-0990\|repair after routing:\|threshold swaps:\|stronger drivers:" $(TOP_RESULTS)/logs/5_2_route_swap.log
+	grep "FLW-0981\|FLW-0952\|FLW-0989\|FLW-0990\|repair after routing:\|threshold swaps:\|stronger drivers:" $(TOP_RESULTS)/logs/5_2_route_swap.log
 
 top-route-repair: $(TOP_RESULTS)/5_2_route.odb
 

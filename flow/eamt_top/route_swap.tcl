@@ -100,6 +100,57 @@ for {set round 0} {$round < 4 && [sta::worst_slack -max] < 0} {incr round} {
   }
 }
 utl::info FLW 981 "$swapped cells moved to a faster threshold"
+
+# Hold misses left by the repair: a data cell on the path moves to the next
+# slower threshold, and back if the setup slack through it then falls under
+# 10 ps. The repair's last round read key hold +3.0 ps, and this step, on the
+# same wires and parasitics, read -0.9 ps at FF on key3_addr[70] into
+# u_slice3 behind its LVT port buffer (make signoff at ae8f287), which
+# sign-off failed by 0.45 ps.
+proc slower {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|A2O|O2A|MAJ)} $master]} {
+    return ""
+  }
+  set twin [string map {_75t_L _75t_R _75t_SL _75t_L} $master]
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin eq $master || $twin_master eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $twin_master
+  return $master
+}
+
+# The candidates are gathered first, because each timing query after a
+# swap frees the paths of the one before.
+set slowed 0
+for {set round 0} {$round < 3 && [sta::worst_slack -min] < 2.0} {incr round} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 100] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [data_cell $pin]
+      if {$inst ne "NULL"} {
+        dict set candidates [$inst getName] [get_full_name $pin]
+      }
+    }
+  }
+  set moved 0
+  dict for {name pin_name} $candidates {
+    set inst [$block findInst $name]
+    set master [slower $inst]
+    if {$master eq ""} continue
+    set through [find_timing_paths -through [get_pins $pin_name] -path_delay max -group_path_count 1]
+    if {[llength $through] && [get_property [lindex $through 0] slack] >= 10.0} {
+      incr slowed
+      incr moved
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  if {!$moved} break
+}
+utl::info FLW 952 "$slowed cells moved to a slower threshold for hold"
 report_state "threshold swaps"
 
 # A repeater that still drives a net over the slew limit is made stronger in
