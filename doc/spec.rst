@@ -1033,7 +1033,10 @@ Port budgets
 The slice's budgets are derived from the top's. A key or result passes the top's
 port buffer and the channel, which take 50 ps together (about 40 ps for an LVT
 BUFx4 into 10 fF at SS, from the kit's Liberty, and a wire of at most 12 um).
-The top's port buffers are therefore the LVT BUFx4.
+The top's port buffers are therefore the LVT BUFx4. The threshold swaps after
+the top's route may move one to the RVT BUFx4 where a key misses hold at FF
+and keeps 10 ps of setup, which makes that port faster to hold than the
+derivation needs and slower than it assumes only where setup can afford it.
 The table-write bus and the slice's ``rst_n`` come from a top register in the
 channel beside the slice. Their 300 ps hold that register's clock-to-output,
 under 100 ps at SS, and the buffered wire along the slice's south edge. The
