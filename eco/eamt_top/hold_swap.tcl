@@ -10,7 +10,10 @@
 # of the top rebuilt at cffa2a5, the ECO's own report read +3.6 ps of hold
 # at worst, and sign-off read -0.04 ps at FF on key1_valid into
 # u_counters/slice[1].event_tap[0], behind hold4948 (HB4xp67, LVT) that the
-# ECO's hold repair had put there (runs/eco.rst).
+# ECO's hold repair had put there (runs/eco.rst). On the ECO of make signoff
+# at ae8f287 this analysis read key hold +5.7 ps into u_slice3 and sign-off
+# -0.48 ps (key3_addr[70], behind its LVT port buffer), so the margin is
+# 10 ps.
 source [file join [file dirname [file normalize [info script]]] .. common.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {SS FF}
@@ -27,7 +30,7 @@ foreach corner $corners {
 set block [ord::get_db_block]
 
 # in ps
-set hold_margin 5
+set hold_margin 10
 set setup_margin 10
 
 # the worst slack over every path group
