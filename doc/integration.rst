@@ -207,13 +207,17 @@ The block routes signals on M1 to M7, so the chip may use M8 and above over it.
      - static IR drop
      - run
    * - ``eamt_slice``
-     - 43.48 mW (estimate)
+     - 38.07 mW (estimate)
      - 0.53%
-     - sign-off run of the slice in ``make signoff`` from a clean checkout of e9f10ff
+     - sign-off run of the slice in ``make signoff`` from a clean checkout of ae8f287
    * - ``eamt_top``, slices included
-     - 183.03 mW (estimate)
-     - 1.51% (the worse rail)
-     - sign-off run of the top in ``make signoff`` from a clean checkout of e9f10ff
+     - 160.14 mW (estimate)
+     - 1.90% (the worse rail, VSS)
+     - sign-off run of the top with 53dc6e8's configuration on the results of that run
+   * - ``eamt_top``, ECO revision
+     - 162.71 mW (estimate)
+     - 1.90% (VSS)
+     - sign-off run of the top's ECO on those results
 
 Power and IR drop count 2.0 mW for each 256x32 or 256x64 SRAM and 3.5 mW for
 each 256x128, with their leakage and the switching of their read data. The

@@ -672,6 +672,36 @@ the die.
      - 0 (sign-off ``drc``)
      - 209.736 x 574.56
      - top_backend.rst, eco.rst
+   * - ``make signoff`` at ae8f287, clean clone, 8 threads
+     - both
+     - slice and slice ECO SIGNOFF PASS, recorded; top sign-off stopped (configuration, hold); top ECO stopped in its route (DRT-0218); 10 of 25 steps failed or not run
+     - +36.0 (top, flow), +32.3 (slice)
+     - 0
+     - -0.9 (top, flow), 2.1 (slice)
+     - none
+     - 0 (router)
+     - 209.736 x 574.56
+     - top_backend.rst, eco.rst
+   * - the ae8f287 results by hand: top sign-off with 53dc6e8, ECO with 2d3d8f3 and 6f32c97
+     - top, top ECO
+     - top SIGNOFF FAIL on hold alone, recorded; top ECO SIGNOFF PASS, recorded; base flat timing PASS
+     - +36.0 (top), +12.7 (ECO top)
+     - 0
+     - -0.45 (top), 2.3 (ECO top)
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - top_backend.rst, eco.rst
+   * - the route's hold step (9d7b0ac) on a copy of the ae8f287 top
+     - top
+     - sign-off: ``slack`` and every layout check PASS; ``levels`` and ``record`` failed for want of the slice's run in the copy
+     - +36.0
+     - 0
+     - 2.3
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - top_backend.rst
    * - testbench and mutants
      - both
      - RTL
@@ -685,12 +715,13 @@ the die.
 
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
 slice and top, from the flow's picture scripts, scaled down. The others come
-from ``make pictures`` (flow/pictures.tcl) on the relC build, 1,600 pixels
-along the longer side: ``eamt_top_routed.png`` is the base top rebuilt at
-cffa2a5, ``eamt_slice_routed.png`` and ``eamt_slice_eco.png`` the slice of
-851db25's build and its ECO, ``eamt_top_eco.png`` the top's ECO on that base
-(before the rule check of b0c383e) with the result repeaters in yellow and the
-output buffers in cyan, ``eamt_top_eco_results.png`` the same on M6 and M7
+from ``make pictures`` (flow/pictures.tcl) on the ae8f287 build, after its
+top ECO was finished by hand, 1,600 pixels along the longer side:
+``eamt_top_routed.png`` is the base top, ``eamt_slice_routed.png`` and
+``eamt_slice_eco.png`` the slice and its ECO (the same files as those of the
+851db25 build, since the slice's layout has not changed), ``eamt_top_eco.png``
+the top's ECO with the result repeaters in yellow and the output buffers in
+cyan, ``eamt_top_eco_results.png`` the same on M6 and M7
 alone, and ``eamt_top_eco_repeaters.png`` a 20 by 40 um window at x = 190 to
 210 um, y = 410 to 450 um on M2 to M4, where the repeaters of the channel below
 ``u_slice3`` meet the output-buffer column.
