@@ -13,43 +13,48 @@ an APB port and swaps them into all four slices in one cycle. The design is
 ## Where the design stands
 
 The figures of this section come from one `make signoff` in a clean clone of
-73e2689 with an empty build folder, at 8 threads, started at 00:05 UTC on this
-15-core, 47 GB machine (runs/top_backend.rst, ``make signoff`` at 73e2689).
-A sign-off run of an earlier ECO database, the CI run and three `--release`
-runs shared the machine with it for parts of its time.
+ae8f287 with an empty build folder, at 8 threads, started at 14:08 UTC on
+this 15-core, 47 GB machine, and from steps run by hand in the same folder
+after it (runs/top_backend.rst and runs/eco.rst, sections on ae8f287).
 
 | step | result |
 |---|---|
-| `slice_route` | 7,057 s (5,902 s at 0940de0, alone with its twin build) |
-| `slice_signoff` | `eamt_slice` SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps at FF, 43.48 mW, IR 0.53%; recorded |
-| `top_route` | 4,406 s; repair after routing in three rounds, setup +44.9 ps, 0 slew pins at the end |
-| `top_signoff` | FAIL: killed by the kernel's out-of-memory killer after 2,769 s (6.4 GB), with the ECO, the slice ECO's sign-off and three `--release` runs beside it; `slvt_top` and `outline_top`, which read its layout, did not run |
-| `flat_timing` | FLAT PASS: SS setup +15.3 ps, hold +19.9 ps, insertion at most 536.3 ps, skew 79.6 ps; FF setup +297.1 ps, hold +4.0 ps, insertion at most 413.8 ps, skew 74.7 ps |
-| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; `eamt_slice-eco` SIGNOFF PASS; recorded |
-| `eco_top` | 1,029 of 12,474 cells changed (934 added, 95 hold cells taken out), held route 394, 62, 47 and 0 violations; the ECO's own extraction: keys setup +0.2 ps, key hold +4.5 ps |
-| `eco_count` | ECO PASS: slice 0.00% of at most 2%, top 8.25% of at most 10%, flops and macros unchanged |
-| `eco_top_signoff` | `eamt_top-eco` SIGNOFF PASS, 29 passed (`frozen`, `routing`, `drc` and `lvs` among them): setup +4.7 ps (`key1_tag[11]` into `u_slice1`), hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), 185.55 mW, IR 1.51%, no DRC violation (`drc` 2,424 s); recorded |
-| `flat_timing_eco` | FLAT FAIL at SS: setup -21.3 ps (TNS -94.6 ps) on `key2_addr[8]` into `u_slice2/u_key_stage/slot[8]`, through two of the ECO's hold cells whose 64 ps slew at the slice's pin the slice's views do not model; hold +19.9 ps, insertion at most 536.2 ps, skew 79.5 ps; FF PASS (setup +200.9 ps, hold +2.5 ps) |
-| `handoff`, `pictures`, `stage_hashes` | still running at 05:28 UTC, when these records were written and the session's runs were ended; not recorded |
-| reset, scan flush, SLVT and outline of the slice | passed |
+| `slice_route`, `top_route` | 2,753 s and 3,152 s; the top's repair after routing in three rounds, setup +36.0 ps |
+| `power_sources` | the slice's points as before; the top's at the chip's M8 crossings, 551 VDD and 560 VSS points |
+| `slice_signoff` | `eamt_slice` SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps at FF, 38.07 mW, IR 0.53%; recorded; `--release` PASS, 28 passed |
+| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; `eamt_slice-eco` SIGNOFF PASS; recorded; `--release` PASS, 29 passed |
+| `top_signoff` | FAIL: `power` and `ir` stopped on a `power.macro_mw` entry for an SRAM that only the slices hold, and `slack` failed hold by 0.45 ps; run again by hand with 53dc6e8's configuration (below) |
+| `eco_top` | FAIL: the router stopped with DRT-0218 on a held net let go in the second scratch round; run again by hand with 2d3d8f3 (below) |
+| `flat_timing` | FAIL: the top's parasitics were gone, since the corrected sign-off run had emptied its folder; run again by hand (below) |
+| `slvt_top`, `outline_top`, `eco_top_signoff`, `eco_count`, `flat_timing_eco`, `handoff`, `pictures` | not run, for want of the steps above; run by hand (below) |
+| reset, scan flush, SLVT and outline of the slice, `stage_hashes` | passed |
 
-`signoff run --release`, each with an `--out` of its own, on the same
-results:
+By hand, in the same folder:
 
-| level | verdict |
+| step | result |
 |---|---|
-| `eamt_slice` | SIGNOFF PASS, 28 passed, `record` among them |
-| `eamt_top` | SIGNOFF PASS, 29 passed: setup +44.9 ps, hold +0.9 ps at FF, 183.01 mW, IR 1.51%, no DRC violation (`drc` 4,310 s); its layout passed the SLVT share (7.3%) and the outline check, run by hand |
-| `eamt_slice-eco` | SIGNOFF PASS, 29 passed |
-| `eamt_top-eco` | not run: it compares its figures with the row that the recorded run writes at its end, and that run ended too late in the session |
+| top sign-off, 53dc6e8's configuration, `--record` | `eamt_top` SIGNOFF FAIL, 27 passed, failed `slack`: setup +36.0 ps, hold -0.45 ps at FF on `key3_addr[70]` into `u_slice3` (five key inputs, behind their LVT port buffers); 160.14 mW; IR 1.90% (VSS, at u_slice3) at the M8 crossings; no DRC marker; in signoff/pending |
+| flat timing | FLAT PASS: SS setup +36.0 ps, hold +19.9 ps, insertion at most 533.0 ps, skew 53.2 ps; FF setup +304.1 ps, hold +3.0 ps |
+| SLVT share and outline of the top | VT PASS 7.5% (932 of 12,353 cells), OUTLINE PASS |
+| `make eco-top` with 2d3d8f3 | the held route's misses went to the rule check's scratch rounds: 1, 4 and 0 markers against held nets; 1,088 of 12,353 cells changed |
+| the ECO's hold swap with 6f32c97's 10 ps margin, its slack report and GDS step | 44 key port buffers and one hold cell to RVT; 1,132 of 12,353 cells changed (9.16%), `eco_count` ECO PASS |
+| ECO top sign-off, `--record` | `eamt_top-eco` SIGNOFF PASS, 29 passed (`frozen`, `routing`, `drc` and `lvs` among them): setup +12.7 ps (`key3_valid` into `u_slice3`), hold +2.3 ps at FF (`key3_addr[70]` into `u_slice3`), 162.71 mW, IR 1.90% at the M8 crossings, no DRC marker; recorded; `--release` PASS, 30 passed |
+| flat timing of the ECO revision | FLAT PASS: SS setup +13.8 ps, hold +19.9 ps, insertion at most 533.0 ps, skew 53.2 ps; FF setup +207.8 ps, hold +3.0 ps; the SS miss of 73e2689 (-21.3 ps on `key2_addr[8]`) is gone |
+| `make handoff`, `make pictures`, stage hashes | HANDOFF PASS, 44 views (runs/handoff_manifest_ae8f287.txt); the pictures under runs/; 92 hashes (runs/stage_hashes_ae8f287.txt) |
 
-So every level signs off on these results, the top's ECO revision for the
-first time since release 1.0, recorded. The run as a whole does not pass:
-the base top's recorded sign-off was killed for memory, the ECO's flat
-timing misses at SS (signoff/pending), and the `--release` run of the
-top's ECO has not run. Release 1.1 is not made or tagged. Release 1.0 (tag `v1.0`, 06b2cf7) stands, with its own figures
-in runs/history.md. The base revision's results equal those of the 0940de0
-build: the same sign-off figures at both levels and the same flat timing.
+9d7b0ac gives the base top's route a hold step like the ECO's: on a copy of
+this run's routed top it moved 26 key port buffers to RVT, and sign-off on
+that copy passed `slack` (setup +36.0 ps, hold +2.3 ps), DRC and every
+other check of the layout; `levels` and `record` failed there only because
+the copy held no sign-off run of the slice. It has not run in a
+`make signoff`.
+
+So the slice and the slice's ECO sign off and pass `--release`; the base
+top misses hold by 0.45 ps in its recorded run; the top's ECO signs off, recorded, and passes `--release`, on a
+database whose recipe's last step ran again by hand.
+No `make signoff` has passed every step, release 1.1 is not made or tagged,
+and release 1.0 (tag `v1.0`, 06b2cf7) stands, with its figures in
+runs/history.md.
 
 ## Changes toward release 1.1
 
@@ -68,105 +73,117 @@ The changes since 432a98c aim at both revisions signing off from one clean
 | b5b4b24 | `make pictures`, also a step of `make signoff` | the pictures under runs/ |
 | 9195a03 | in `make signoff` the top's ECO reads the SPEF of a run of the sign-off command's parasitics check alone (`eamt_top-parasitics`) and starts beside the base top's sign-off run rather than after it | on the a84e695 top the parasitics run took 81 s and wrote SS, FF and TT files equal to the whole run's but for their date lines; it saves the base top's sign-off time (83 min in the 0940de0 build) on the run's critical path; in `make signoff` at 73e2689 the parasitics run ended at 03:18 UTC, but the top's ECO still waited for the slice's ECO until 03:53 (next rows) |
 | 73e2689 | the top ECO's result spans each get an M7 track of their own over the slice they cross, every other track there blocked and a guide one routing cell wide on it; the placement repair reads the frozen clock nets' extracted parasitics instead of M5 estimates; hold buffers may load the fixed slices' pins; held nets let go by a later route round get guides over their old shapes (runs/eco.rst, A track of its own for each result span, and The key hold misses behind the estimates) | on the second 0940de0 build's base: the held route from 5,921 violations after its first iteration (40 after four, then guide-tile iterations of up to an hour on one thread) to 394 and none after four, 6.0 minutes; key hold in the ECO's own extraction from -24.2 to +4.5 ps; that ECO's sign-off (not recorded) passed every check but `record`; the same ECO in `make signoff` at 73e2689 (above) |
-| f12ac2a | in `make signoff` the slice's sign-off waits for the top's floorplan only, not its whole route, for the supply sources check | in `make signoff` at 73e2689 the slice's sign-off started at 03:16 UTC after the top's route, the slice's ECO ended at 03:53 and only then could the top's ECO start, 35 minutes after the top's parasitics run (03:18); not yet run |
+| f12ac2a | in `make signoff` the slice's sign-off waits for the top's floorplan only, not its whole route, for the supply sources check | in `make signoff` at ae8f287 the slice's sign-off ended at 15:06 UTC, before the top's route (15:50) |
+| 571886d | the APB slave takes no setup phase and shows no `pready` from the fall of `presetn` until it leaves reset (the reset synchronizer's new `active` output); bench cases A, B and C around a `presetn` pulse, each with a write and a read, case A also in `test_mode` (runs/function.rst, The APB slave inside its reset) | on the RTL before: `reset_apb` 11 failures, `test_mode` 4; after: both pass, as do the whole bench, coverage and mutants at both levels |
+| ae8f287 | the top's IR sources at the chip's M8 crossings (each net every 20 um), the SRAMs counted at the requirements' 2.0 and 3.5 mW over a fakeram Liberty without internal power (`make sram-libs`), the top's port buffers LVT BUFx4 | `make signoff` at ae8f287: slice 38.07 mW (43.48 before), IR 0.53%; top 160.14 mW, IR 1.90% against 2.0% (1.51% with the whole straps as sources) |
+| 53dc6e8 | the top's `power.macro_mw` names only its own 256x64 SRAMs | the top's `power` and `ir` ran (above) |
+| 2d3d8f3 | the top ECO's held route takes one round by default; a miss against a held net goes to the rule check's next scratch round instead of letting the held net go | the ECO of `make signoff` at ae8f287 routed (above) |
+| 9d7b0ac | the base top's threshold swap step moves data cells on paths under 2 ps of hold to a slower threshold where setup keeps 10 ps | on a copy of the ae8f287 top: 26 port buffers to RVT, sign-off `slack` PASS (hold +2.3 ps); not yet in a `make signoff` |
+| 6f32c97 | the top ECO's hold swap margin 10 ps (5 before) | on the ae8f287 ECO: 45 swaps, its sign-off below |
 
 ## Targets and results
 
-From `make signoff` in a clean clone of 73e2689 at 8 threads (section Where
-the design stands), but for the base top, whose recorded sign-off run there
-was killed: its rows give the `--release` run on the same results and the
-recorded row of 0940de0, which has the same figures. Release 1.0's table is
-in runs/history.md. Figures at SS in `func` unless named; hold at FF.
+From `make signoff` in a clean clone of ae8f287 at 8 threads and the steps
+run by hand after it in the same folder (section Where the design stands).
+Release 1.0's table is in runs/history.md. Figures at SS in `func` unless
+named; hold at FF.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, `eamt_slice` | 1.0 ns | setup +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; `--release` PASS | `make signoff` at 73e2689 (`slice_signoff`) and its `--release` run |
+| core clock at SS, `eamt_slice` | 1.0 ns | setup +32.3 ps, hold at FF +2.1 ps; SIGNOFF PASS, 27 checks, recorded; `--release` PASS | `make signoff` at ae8f287 (`slice_signoff`) and its `--release` run |
 | slice port budgets, both columns | keys 600 ps input, results 750 ps output (ECO column) | results +34.3 ps, keys +67.8 ps (the ECO script's report on the sign-off parasitics) | same run, `eco_slice` step |
-| core clock at SS, `eamt_top` | 1.0 ns | setup +44.9 ps, hold +0.9 ps at FF (`scan_in[11]` into `u_slice2`), no pin over the slew limit; `--release` SIGNOFF PASS, 29 checks (`record` against the 0940de0 row among them) | `--release` on the results of `make signoff` at 73e2689, whose own `top_signoff` was killed; recorded at 0940de0 |
-| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +15.3 ps, hold +19.9 ps; FF setup +297.1 ps, hold +4.0 ps: FLAT PASS | `make signoff` at 73e2689 (`flat_timing`) |
-| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 536.3 ps (mean 503.8), skew 79.6 ps; FF at most 413.8 ps (mean 383.4), skew 74.7 ps: met | same step |
-| slice clock insertion and spread | 300 ps, 50 ps | 200.2 to 267.4 ps at SS in the slice's view, registers 218.0 to 252.6 ps behind the slice's first clock cell in flat timing (34.6 ps); the slice's clock skew at sign-off 34.5 ps | views and `flat_timing` of `make signoff` at e9f10ff; skew from `slice_signoff` at 0940de0 |
-| throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst; sign-off `bench` at 73e2689 |
-| latency, key to result | at most 26 cycles | 24 | bench run workload; sign-off `bench` at 73e2689 |
+| core clock at SS, `eamt_top` | 1.0 ns | setup +36.0 ps; hold -0.45 ps at FF on five key inputs into `u_slice3` (`key3_addr[70]` worst): SIGNOFF FAIL on `slack` alone, recorded, in signoff/pending | the top's sign-off by hand with 53dc6e8's configuration on the results of `make signoff` at ae8f287 |
+| flat timing through the hierarchy, SS and FF | slack 0 or more | SS setup +36.0 ps, hold +19.9 ps; FF setup +304.1 ps, hold +3.0 ps: FLAT PASS | `scripts/flat_timing.sh` by hand on those results |
+| clock insertion, skew through the hierarchy | 595 ps, 100 ps | SS at most 533.0 ps (mean 502.2), skew 53.2 ps; FF at most 404.0 ps (mean 381.0), skew 47.6 ps: met | same run |
+| slice clock insertion and spread | 300 ps, 50 ps | 200.2 to 267.4 ps at SS in the slice's view, registers 218.0 to 252.6 ps behind the slice's first clock cell in flat timing (34.6 ps); the slice's clock skew at sign-off 34.5 ps | views and `flat_timing` of `make signoff` at e9f10ff; skew from `slice_signoff` at 0940de0 (the slice's layout is unchanged since) |
+| throughput | 1000 lookups per kcycle | 1000 | bench run workload, runs/function.rst; sign-off `bench` at ae8f287 |
+| latency, key to result | at most 26 cycles | 24 | bench run workload; sign-off `bench` at ae8f287 |
 | cells | about 114,000 | 116,202 at synthesis (`NUM_DOMAINS` 6) | runs/synthesis_domains.rst |
-| slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `make outline-check` |
-| die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | `make outline-check` |
-| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% with the R9 sources; top 1.51%, ECO top 1.51% | sign-off `ir`, `make signoff` at 73e2689 and the top's `--release` run |
-| power at TT, workload | none | slice 43.48 mW, top 183.01 mW with the slices (estimates: the SRAMs have typical models only) | sign-off `power`, same runs |
-| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.3% (915 of 12,474 cells) | `make signoff` at 73e2689 (`slvt_slice`); the top's on its `--release` layout, by hand |
-| scan chains | flushed | slice and top FLUSH PASS; 18 chains at the top, longest 1,691 flops | `scan_flush_*` steps of `make signoff` at 73e2689 |
-| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, `frozen` among its checks, recorded; `--release` PASS, 29 checks | `make signoff` at 73e2689 (`eco_slice`, `eco_slice_signoff`) and its `--release` run |
-| ECO revision, top: keys at 550 ps, results at 500 ps | slack 0 or more, at most 10% of the top's cells changed | setup +4.7 ps (`key1_tag[11]` into `u_slice1`), hold +0.9 ps; 1,029 of 12,474 cells changed (8.25%), flops and macros unchanged; SIGNOFF PASS, 29 checks, recorded; `--release` not run | `make signoff` at 73e2689 (`eco_top`, `eco_top_signoff`, `eco_count`) |
-| ECO revision, flat timing | slack 0 or more, insertion and skew as the base | SS setup -21.3 ps on `key2_addr[8]` into `u_slice2` (hold +19.9 ps): FLAT FAIL, in signoff/pending; FF setup +200.9 ps, hold +2.5 ps; insertion at most 536.2 ps, skew 79.5 ps at SS, as the base | `make signoff` at 73e2689 (`flat_timing_eco`) |
-| mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst |
+| slice outline and starting utilization | 53% | 188.136 x 118.26 um (22,249 um2), 53.0% | `outline_slice` of `make signoff` at ae8f287 |
+| die and top channels | at most 12 um | 209.736 x 574.56 um (120,506 um2), channels 10.8 to 11.34 um | the top's outline check by hand on those results |
+| static IR drop | 1.0% in the slice, 2.0% at the top | slice 0.53% (VSS) with the top's M7 crossings as sources; top 1.90% (VSS, at `u_slice3`) and ECO top 1.90% with the chip's M8 crossings, each net every 20 um, as sources; the SRAMs at 2.0 and 3.5 mW | sign-off `ir` of the runs above |
+| power at TT, workload | none | slice 38.07 mW, top 160.14 mW with the slices, ECO top 162.71 mW (estimates: the SRAMs have typical models only) | sign-off `power`, same runs |
+| SLVT share | at most 28% | slice 1.6% (477 of 28,974 cells), top 7.5% (932 of 12,353 cells) | `slvt_slice` of `make signoff` at ae8f287; the top's by hand |
+| scan chains | flushed | slice and top FLUSH PASS; 18 chains at the top, longest 1,691 flops | `scan_flush_*` steps of `make signoff` at ae8f287 |
+| ECO revision, slice | at most 2% of instances changed, ECO port budgets | 0 of 28,974 standard cells changed; results +34.3 ps, keys +67.8 ps; SIGNOFF PASS, `frozen` among its checks, recorded; `--release` PASS, 29 checks | `make signoff` at ae8f287 (`eco_slice`, `eco_slice_signoff`) and its `--release` run |
+| ECO revision, top: keys at 550 ps, results at 500 ps | slack 0 or more, at most 10% of the top's cells changed | setup +12.7 ps (`key3_valid` into `u_slice3`), hold +2.3 ps; 1,132 of 12,353 cells changed (9.16%), flops and macros unchanged; SIGNOFF PASS, 29 checks, recorded; `--release` PASS, 30 checks | `make eco-top` with 2d3d8f3 and the hold swap with 6f32c97 by hand on the base of `make signoff` at ae8f287, its sign-off and `make eco-count` by hand |
+| ECO revision, flat timing | slack 0 or more, insertion and skew as the base | SS setup +13.8 ps, hold +19.9 ps; FF setup +207.8 ps, hold +3.0 ps; insertion at most 533.0 ps, skew 53.2 ps at SS, as the base: FLAT PASS | `make flat-timing-eco` by hand on those results |
+| mutants caught | 26 of 30, 14 of 20 | slice 28 and 20, top 27 and 19 | runs/function.rst; top again at 571886d |
 | RTL coverage | 90% of lines and branches | slice 99.3% and 99.0%, top 99.0% and 98.6% | `signoff run --only coverage`, in CI |
 
 ## Hand-off
 
-The hand-off step of the 73e2689 build had not ended when its run was
-stopped, and that of the 0940de0 build did not run. `make handoff` (the `handoff` step of `make signoff-eco` at 06b2cf7) wrote
-44 views, HANDOFF PASS, with their SHA-256 sums in
-build/handoff/MANIFEST.sha256 (copied to runs/handoff_manifest.txt). For each
-revision (build/handoff/base, build/handoff/eco) and each level (`eamt_slice`,
-`eamt_top`): the GDS (the top's with the slices merged), the LEF abstract,
-Liberty at SS, FF and TT, the gate netlist, SPEF at SS, FF and TT from the
-sign-off run, and the SDC of the `func` and `shift` modes. The ECO
-revision's top views are of a top that does not sign off. `make handoff`'s
-script ran again on the results of the top rebuilt at cffa2a5 and its ECO
-(at c627b1c, section above): HANDOFF PASS, 44 views, sums in
-runs/handoff_manifest_c627b1c.txt. doc/integration.rst
-gives what chip integration needs: pin maps and edges of both revisions,
-budgets, clock latency and insertion, power and IR, supplies, scan, resets
-and test mode.
+`make handoff`, run by hand on the ae8f287 results once the top's ECO had
+signed off, wrote 44 views, HANDOFF PASS, with their SHA-256 sums in
+build/handoff/MANIFEST.sha256 (copied to runs/handoff_manifest_ae8f287.txt).
+For each revision (build/handoff/base, build/handoff/eco) and each level
+(`eamt_slice`, `eamt_top`): the GDS (the top's with the slices merged), the
+LEF abstract, Liberty at SS, FF and TT, the gate netlist, SPEF at SS, FF and
+TT from the sign-off run, and the SDC of the `func` and `shift` modes. The
+base revision's top views are of a top that misses hold by 0.45 ps at FF.
+The stage hashes of that build are in runs/stage_hashes_ae8f287.txt; no
+second build has been compared with them. Release 1.0's hand-off is in
+runs/handoff_manifest.txt. doc/integration.rst gives what chip integration
+needs: pin maps and edges of both revisions, budgets, clock latency and
+insertion, power and IR with the chip's M8 pitch, supplies, scan, resets and
+test mode.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the Murphi models of the batch
 rules (`make model`), the reference model and table software (model/), the RTL,
 the self-checking testbench (eleven runs, all passing, with the hand-made
-`reset_reload` case), the constraints of both levels and modes, synthesis, scan
-insertion and stitching, the base revision to SIGNOFF PASS at both levels from
-a clean checkout, with `--release` passing at both (floorplan, power grid,
-clock tree, routing, GDS, the slice's timing views: LEF, and Liberty at SS, FF
-and TT, each written in a session of its own; slack, slew, LVS, DRC on the
-merged GDS, IR drop and gate-level simulation at the top) with flat timing
-through the hierarchy passing at SS and FF, the slice's ECO revision to
-SIGNOFF PASS, the ECO's changed-instance counts within their allowances at
-both levels, and the hand-off of both revisions. The project's own sign-off
-scripts each have a case that must fail: flat timing through the hierarchy
-with a stage-by-stage report of the clock paths (`make flat-timing`), the
-outline check (`make outline-check`), the R9 supply sources
-(`make power-sources`), the SLVT share (`make vt-share`), the four-state reset
+`reset_reload` case and the `presetn` cases A, B and C), the constraints of
+both levels and modes, synthesis, scan insertion and stitching, the slice to
+SIGNOFF PASS with `--release` from a clean checkout (floorplan, power grid,
+clock tree, routing, GDS, its timing views: LEF, and Liberty at SS, FF and TT,
+each written in a session of its own), the slice's ECO revision to SIGNOFF
+PASS with `--release`, the top's ECO revision to SIGNOFF PASS (slack, slew,
+LVS, DRC on the merged GDS, IR drop at the M8 crossings and gate-level
+simulation), flat timing through the hierarchy of the base revision at SS and
+FF, and the ECO's changed-instance counts within their allowances at both
+levels. The project's own sign-off scripts each have a case that must fail:
+flat timing through the hierarchy with a stage-by-stage report of the clock
+paths (`make flat-timing`), the outline check (`make outline-check`), the
+supply sources of both levels (`make power-sources`), the SRAM Liberty copies
+(`make sram-libs-bad`), the SLVT share (`make vt-share`), the four-state reset
 simulation in Icarus (`make reset-xcheck`, in CI), the scan shift simulation
 (`make scan-flush-slice scan-flush-top`), the changed-instance count of the
 ECO (`make eco-count-bad`) and the hand-off (`make handoff-bad`). Coverage and
 mutants run in CI. The review of the closure changes is in
 doc/design_review.rst (C1 to C8).
 
-Open (signoff/pending holds one row, the ECO revision's flat timing):
+Open (signoff/pending holds one row, the base top's hold):
 
-- no single `make signoff` run has passed every step. At 73e2689 the top's
-  ECO signed off (`eco_top_signoff`, above), but the base top's recorded
-  sign-off run was killed for memory, so `slvt_top` and `outline_top` did
-  not run in it; its `--release` run on the same results passed, with the
-  figures of the 0940de0 row. Earlier runs: at e9f10ff the top ECO was
-  stopped by hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the top's
-  route stopped with DRT-1231, at 851db25 the base's flat timing missed by
-  2.1 ps and the top's ECO by 8.5 ps, at 432a98c (run outside this
-  checkout) 19 of 20 passed, and at 0940de0 the top's ECO was stopped at
-  its start. Release 1.1 is not made and not tagged;
-- `--release` has not run on the top's ECO revision: it must follow the
-  recorded run, whose row it compares with;
-- the run time of `make signoff`: at 73e2689, 5 h 13 min to the end of the
-  top ECO's sign-off with other runs beside it. The reorder after 73e2689
-  (f12ac2a) takes about 35 minutes off its critical path and has not run yet. Running
-  `--release` runs beside it needs more than the machine's 47 GB at times;
-- two whole builds with the same stage hashes and hand-off sums: the base
-  revision of both levels repeated in two builds at 0940de0, and the
-  73e2689 build's base equals them in every sign-off figure; the top's ECO of
-  73e2689 built twice on that base had the same hashes for every result but
-  the dated intermediate GDS (runs/stage_hashes_73e2689_eco_top_first.txt and
-  _second.txt). Two hand-offs have not been compared.
+- the base top misses hold at FF by 0.45 ps in its recorded sign-off
+  (five key inputs into `u_slice3`, behind their LVT port buffers). The
+  route's new hold step (9d7b0ac) passed sign-off's `slack` on a copy of
+  that top (hold +2.3 ps) and has not run in a `make signoff`;
+- no single `make signoff` run has passed every step. At ae8f287, 10 of 25
+  steps failed or did not run: the top's sign-off (its configuration named
+  an SRAM that only the slices hold, and the hold miss), the top's ECO
+  (DRT-0218 on a let-go held net) and the steps that wait for them. They
+  were run by hand after 53dc6e8, 2d3d8f3 and 6f32c97 (section Where the
+  design stands), so the top's ECO revision rests on a recipe that was
+  finished by hand. Earlier runs: at 73e2689 the base top's recorded
+  sign-off was killed for memory, at e9f10ff the top ECO was stopped by
+  hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the top's route
+  stopped with DRT-1231, at 851db25 the base's flat timing missed by 2.1 ps
+  and the top's ECO by 8.5 ps, at 432a98c (run outside this checkout) 19 of
+  20 passed, and at 0940de0 the top's ECO was stopped at its start.
+  Release 1.1 is not made and not tagged;
+- the run time of `make signoff`: at ae8f287 the base of both levels took
+  1 h 42 min and the slice's ECO sign-off ended at 16:16 UTC, 2 h 8 min in;
+  a whole run that passes has not been timed. Running `--release` runs beside
+  it needed more than the machine's 47 GB at 73e2689;
+- the 26 (base) and 44 (ECO) key port buffers that the hold steps move to
+  RVT stand against the port-budget derivation's LVT buffer; each keeps 10 ps
+  of setup at SS, but the slice's key budgets then rest on the top's timing
+  with that buffer, not on the derivation;
+- repeatability: the base revision of both levels repeated in two builds at
+  0940de0, and the top's ECO of 73e2689 built twice on that base had the
+  same hashes for every result but the dated intermediate GDS. The ae8f287
+  build has not been repeated, and two hand-offs have not been compared.
 
 Weaknesses found and not yet mended:
 
@@ -176,22 +193,26 @@ Weaknesses found and not yet mended:
   only flat timing judges those paths (runs/slice_views.rst). The placed
   slice's views, used by a top started early, still hold no derate;
 - the 28 ps of hold uncertainty at the slices' clock pins is out of the
-  top's repair and ECO since a4957af. The top signed off without it at
-  a84e695 and at 0940de0 (the same layout), but at hold +0.9 ps at FF on a
-  scan input into a slice: the repair after routing stopped short of its
-  5 ps margin (RSZ-0064 in rounds 2 and 3, hold -0.2 ps in its own
-  analysis);
+  top's repair and ECO since a4957af, and the analyses that steer the
+  repairs disagree with sign-off's on key hold by several ps: at ae8f287
+  the top's last repair round read +3.0 ps, its swap step -0.9 ps and
+  sign-off -0.45 ps on the same key; the ECO's analysis read +5.7 ps
+  where sign-off read -0.48 ps. The swap steps' margins (2 ps at the base,
+  10 ps in the ECO) cover the gaps seen so far, not their cause
+
 - the held ECO route's later rounds, which let go the held nets named in
-  the router's violations, have never been needed by a whole ECO. Their
-  first version crashed in a test (signal 11 in the incremental global
-  route's `addDirtyNet`); since 73e2689 they give the let-go nets guides
-  over their old shapes instead, and that code has not run;
+  the router's violations, failed whenever they ran: the incremental global
+  route crashed in a test, and at ae8f287 the guides over the let-go net's
+  old shapes stopped the router (DRT-0215, DRT-0218), also with guides over
+  its pins. One round is the default since 2d3d8f3, and the rule check's
+  scratch rounds take what it leaves; more rounds remain selectable
+  (`ECO_ROUTE_ROUNDS`) and broken
+
 - the top ECO's key paths have a narrow window between the slices' setup
-  and hold constraints at 550 ps input delay: +0.2 ps setup and +4.5 ps
-  hold in the ECO's own extraction, +4.7 ps and +0.9 ps (the latter on a
-  scan input, as in the base) in sign-off's; the setup repair at the
-  placement made no move on the 280 key endpoints under its 50 ps margin
-  (RSZ-0062);
+  and hold constraints at 550 ps input delay: at ae8f287 setup +12.7 ps and
+  hold +2.3 ps in sign-off, after the hold swap moved 44 key port buffers to
+  RVT
+
 - in the top's repair after routing, the later rounds found 72 and 28 nets
   without wires outside the selection, which were routed; what took their
   wires out is not known, and setup ended at +27.0 ps against +41.4 ps with
@@ -229,11 +250,12 @@ Verilog, KLayout and Python 3. `make model` also needs rumur.
 | `make slice-route`, `make slice-final-views` | the slice's clock tree, routing, name and slew steps on the routed database, GDS, final timing and picture; its LEF and Liberty views |
 | `make top-route` | the top's clock tree, routing, GDS and picture with the slice's views |
 | `make top-result-route` | the ECO result-route estimate on the placed top; `RESULT_ROUTE_START=6_final` takes the routed top |
-| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt. At 0940de0, 8 threads, beside a second build on this 15-core machine: `slice_route` 98 min, `top_route` 81 min, `top_signoff` 83 min; the top's ECO then needs about two hours and its sign-off about one, so the whole run takes about six and a half hours. Since 9195a03 the top's ECO starts after a run of the parasitics check alone (about 2 minutes), beside the base top's sign-off |
+| `make signoff` | both revisions of every level from a clean checkout to GDS, `signoff run --record` on each, the project's own checks and the hand-off, with a summary in build/signoff/summary.txt. At ae8f287, 8 threads, nearly alone on this 15-core machine: `slice_route` 46 min, `top_route` 53 min, the slice's sign-off 9 min beside the top's route; the top's sign-off takes about 40 minutes, its ECO about 30 and the ECO's sign-off about 25 |
+| `make sram-libs` | copies of the kit's fakeram Liberty without internal power into build/sram_libs, which the sign-off configurations read; `make sram-libs-bad` shows it failing on bad inputs |
 | `make signoff-eco` | the ECO revision's steps of `make signoff` again (both levels' ECO scripts, their recorded sign-off runs, the changed-cell count, flat timing of the ECO revision and the hand-off) on the base results of the last `make signoff`, with a summary in build/signoff/summary_eco.txt |
 | `make stage-hashes` | hashes of every stage's results in build/ (a database by its DEF, a SPEF without its date) into build/stage_hashes.txt, to compare two builds; `make stage-hashes-bad` shows it and the GDS date step failing on bad inputs |
 | `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF per corner and SDC of the func and shift modes of both levels of both revisions into build/handoff/base and build/handoff/eco, with their checksums; `make handoff-bad` shows it failing without a revision's results |
 | `make pictures` | layout pictures of both revisions' routed levels into build/pictures/, 1,600 pixels along the longer side, each level whole without its supply grid and fill, with the output buffers and the ECO's result repeaters highlighted; the ECO top also on M6 and M7 alone (its result routes to the north edge) and in a 20 by 40 um window on M2 to M4 where the repeaters of the channel below u_slice3 meet the output buffers. `make signoff` and `make signoff-eco` run it after the hand-off |
 | `make eco-slice`, `make eco-top`, `make eco-count`, `make eco-signoff`, `make flat-timing-eco` | the ECO revision: each level's script on a copy of its routed database in build/eco/, the changed-instance count against 2% and 10% (`make eco-count-bad` shows it failing), sign-off of both levels' ECO configurations, and flat timing of that revision |
-| `make flat-timing`, `make outline-check`, `make power-sources` | own checks on the sign-off runs' results; each has a `-bad` target that shows it failing on a bad input |
+| `make flat-timing`, `make outline-check`, `make power-sources` | own checks on the sign-off runs' results, and the supply sources of both levels (the slice's at the top's M7 straps, the top's at the chip's M8 straps); each has a `-bad` target that shows it failing on a bad input |
 | `make reset-xcheck`, `make scan-flush-slice`, `make scan-flush-top`, `make vt-share` | the project's own checks; `make reset-xcheck-bad`, `scan-flush-bad` and `vt-share-bad` show each failing on a bad input |
