@@ -50,8 +50,9 @@ the copy held no sign-off run of the slice. It has not run in a
 `make signoff`.
 
 So the slice and the slice's ECO sign off and pass `--release`; the base
-top misses hold by 0.45 ps in its recorded run; the top's ECO signs off, recorded, and passes `--release`, on a
-database whose recipe's last step ran again by hand.
+top misses hold by 0.45 ps in its recorded run; the top's ECO signs off, recorded, and passes `--release`; its
+database, finished by hand, is the one that `make eco-top` at 6f32c97
+builds in one go on that base (the same stage hashes, runs/eco.rst).
 No `make signoff` has passed every step, release 1.1 is not made or tagged,
 and release 1.0 (tag `v1.0`, 06b2cf7) stands, with its figures in
 runs/history.md.
@@ -164,8 +165,8 @@ Open (signoff/pending holds one row, the base top's hold):
   an SRAM that only the slices hold, and the hold miss), the top's ECO
   (DRT-0218 on a let-go held net) and the steps that wait for them. They
   were run by hand after 53dc6e8, 2d3d8f3 and 6f32c97 (section Where the
-  design stands), so the top's ECO revision rests on a recipe that was
-  finished by hand. Earlier runs: at 73e2689 the base top's recorded
+  design stands); `make eco-top` at 6f32c97 later built the same ECO
+  database in one go. Earlier runs: at 73e2689 the base top's recorded
   sign-off was killed for memory, at e9f10ff the top ECO was stopped by
   hand, at 34edc8b 18 of 20 steps passed, at 105ee5b the top's route
   stopped with DRT-1231, at 851db25 the base's flat timing missed by 2.1 ps
