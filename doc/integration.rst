@@ -50,7 +50,7 @@ spine ends. The block's clock insertion from the ``clk`` pin to any register
 is at most 595 ps, and its skew at most 100 ps, at SS and at FF, so the chip
 balances its own registers against the block with those figures. Flat timing
 through both levels (``make flat-timing``) of the release build (the
-``flat_timing`` step of ``make signoff`` from a clean checkout of e9f10ff)
+``flat_timing`` step of ``make signoff`` from a clean checkout of b927ff1)
 gave, with times midway between the early and the late arrival:
 
 .. list-table::
@@ -61,13 +61,13 @@ gave, with times midway between the early and the late arrival:
      - skew
      - ``clk`` pin to each slice's first clock cell, behind its ``clk`` pin
    * - SS
-     - 470.7 to 538.2 ps (505.9)
-     - 67.6 ps
-     - 268.8 ps (``u_slice0``, ``u_slice1``) to 278.3 ps (``u_slice2``)
+     - 479.8 to 533.0 ps (502.2)
+     - 53.2 ps
+     - 262.5 ps (``u_slice1``) to 273.8 ps (``u_slice3``)
    * - FF
-     - 353.9 to 407.9 ps (384.3)
-     - 54.1 ps
-     - 213.4 ps (``u_slice0``, ``u_slice1``) to 222.6 ps (``u_slice2``)
+     - 356.5 to 404.0 ps (381.0)
+     - 47.6 ps
+     - 208.0 ps (``u_slice1``) to 218.7 ps (``u_slice3``)
 
 ``pclk`` needs no balance with ``clk``. In ``shift`` mode every clock runs at
 10 ns.
@@ -141,7 +141,7 @@ be1f964.
 In that netlist chain 16 set the shift to 2,359 cycles a pattern. The top's
 stitching now puts its ``clk`` flops behind the slice chains. The shift
 simulation of the routed netlist of the release build (the
-``scan_flush_top`` step of ``make signoff`` from a clean checkout of e9f10ff)
+``scan_flush_top`` step of ``make signoff`` from a clean checkout of b927ff1)
 passes with chains of 1,636 to 1,691 flops and the ``pclk`` chain of 328, so
 a pattern takes 1,691 shift cycles, 16.9 us at the 10 ns shift clock. The ECO
 revision adds no flop and moves none, so its chains are the base's (its
@@ -209,15 +209,15 @@ The block routes signals on M1 to M7, so the chip may use M8 and above over it.
    * - ``eamt_slice``
      - 38.07 mW (estimate)
      - 0.53%
-     - sign-off run of the slice in ``make signoff`` from a clean checkout of ae8f287
+     - sign-off run of the slice in ``make signoff`` from a clean checkout of b927ff1
    * - ``eamt_top``, slices included
      - 160.14 mW (estimate)
      - 1.90% (the worse rail, VSS)
-     - sign-off run of the top with 53dc6e8's configuration on the results of that run
+     - sign-off run of the top in that ``make signoff``
    * - ``eamt_top``, ECO revision
      - 162.71 mW (estimate)
      - 1.90% (VSS)
-     - sign-off run of the top's ECO on those results
+     - sign-off run of the top's ECO in that ``make signoff``
 
 Power and IR drop count 2.0 mW for each 256x32 or 256x64 SRAM and 3.5 mW for
 each 256x128, with their leakage and the switching of their read data. The
@@ -240,10 +240,11 @@ SPEF at SS, FF and TT from the sign-off run, and the SDC of the ``func`` and
 ``shift`` modes, with a manifest of SHA-256 sums. The SRAMs have typical
 models only, so timing and power figures that rest on them are estimates.
 
-The hand-off of the release build (its ``handoff`` step of ``make
-signoff-eco`` at 06b2cf7; runs/handoff_manifest.txt) took both revisions from
-that build: the base revision signs off at both levels, the ECO revision's
-slice signs off and its top does not (runs/eco.rst). The ECO revision's top
+The hand-off of the release build (the ``handoff`` step of ``make signoff``
+from a clean checkout of b927ff1; runs/handoff_manifest_b927ff1.txt) took
+both revisions from that build, and both revisions sign off at both levels.
+Release 1.0's hand-off, whose ECO top did not sign off, is in
+runs/handoff_manifest.txt. The ECO revision's top
 SDC reads the base revision's; the hand-off writes the constraints as read,
 with the base file in its place. ``make handoff-bad``
 shows the hand-off failing (HANDOFF FAIL, 21 views missing) when a revision's

@@ -702,6 +702,16 @@ the die.
      - 0 (sign-off ``drc``)
      - 209.736 x 574.56
      - top_backend.rst
+   * - ``make signoff`` at b927ff1, clean clone, 8 threads
+     - both
+     - all 25 steps PASS: slice, slice ECO, top and top ECO SIGNOFF PASS, recorded, and each ``--release`` PASS after it; flat timing of both revisions PASS; hand-off 44 views
+     - +36.0 (top), +12.7 (ECO top), +32.3 (slice)
+     - 0
+     - 2.3 (top), 2.3 (ECO top), 2.1 (slice)
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - top_backend.rst, eco.rst, repeatability.rst
    * - testbench and mutants
      - both
      - RTL
@@ -716,7 +726,9 @@ the die.
 Pictures: ``eamt_slice_place.png`` and ``eamt_top_place.png`` are the placed
 slice and top, from the flow's picture scripts, scaled down. The others come
 from ``make pictures`` (flow/pictures.tcl) on the ae8f287 build, after its
-top ECO was finished by hand, 1,600 pixels along the longer side:
+top ECO was finished by hand; ``make pictures`` in ``make signoff`` at
+b927ff1 wrote the same files, byte for byte. 1,600 pixels along the longer
+side:
 ``eamt_top_routed.png`` is the base top, ``eamt_slice_routed.png`` and
 ``eamt_slice_eco.png`` the slice and its ECO (the same files as those of the
 851db25 build, since the slice's layout has not changed), ``eamt_top_eco.png``

@@ -158,3 +158,31 @@ So the top's ECO repeats on a repeated base, as the base revision and the
 slice's ECO did between the two 0940de0 builds (runs/stage_hashes_73e2689_eco_top_first.txt
 and _second.txt). The second build's ECO had no sign-off run, and the
 hand-off of two builds has not been compared.
+
+make signoff at b927ff1 against the ae8f287 build
+-------------------------------------------------
+
+The two runs of ``make signoff``, each in a clean clone at 8 threads, share
+the slice's flow and the top's flow up to the repair after routing; b927ff1
+adds the hold step of the route's threshold swaps (9d7b0ac) and changes the
+top's ECO scripts (2d3d8f3, 6f32c97). runs/stage_hashes_ae8f287.txt against
+runs/stage_hashes_b927ff1.txt (92 files each):
+
+.. code-block:: text
+
+   flow/eamt_slice/*, 37 files, synthesis to the final views         the same, but 6_1_merged.gds (dated)
+   eco/eamt_slice/*, 10 files                                        the same, but 6_1_merged.gds (dated)
+   flow/eamt_top/* up to 5_2_route_repaired.odb and its SPEF             the same
+   flow/eamt_top/5_2_route.odb, 5_2_route_swap.spef and every later stage  differ (the hold step moved 26 port buffers)
+   eco/eamt_top/*                                                         differ (another base)
+
+So the ae8f287 build repeats wherever the flow did not change. The top's
+swap step database and final database of b927ff1 have the same DEF as the
+copy of the ae8f287 top on which the hold step first ran at 4 threads. The
+top's ECO netlist of b927ff1 equals that of the ECO finished by hand on the
+ae8f287 base but for the threshold flavour of 192 filler and decap cells
+(runs/eco.rst). The hand-off manifests of the two runs
+(runs/handoff_manifest_ae8f287.txt and runs/handoff_manifest_b927ff1.txt)
+list the same sums for every view of the slice and of both revisions, and
+differ for the base top's GDS, netlist, Liberty and SPEF, and for the ECO
+top's GDS.

@@ -43,10 +43,10 @@ eamt_top,core_area_um2,119660
 eamt_top,die_area_um2,120506
 eamt_top,excepted_endpoints,716
 eamt_top,exceptions,8
-eamt_top,hold_slack_ns,-0.000454
+eamt_top,hold_slack_ns,0.002285
 eamt_top,max_delays_ns,1
 eamt_top,period_ns,1
-eamt_top,power_mw,160.138
+eamt_top,power_mw,160.137
 eamt_top,setup_slack_ns,0.035996
 eamt_top,synth_cells,9146
 eamt_top,timed_endpoints,14491

@@ -2,7 +2,8 @@
 
 This file holds the README's sections on release 1.0 (tag `v1.0`, commit
 06b2cf7) and on the builds between it and release 1.1, as they stood in
-the README at 0940de0. Paths name files from the repository's root. The
+the README at 0940de0, and the README's section on the ae8f287 build as
+it stood at a54744b. Paths name files from the repository's root. The
 later figures are in the README.
 
 ## Release 1.0
@@ -216,3 +217,49 @@ gives what chip integration needs: pin maps and edges of both revisions,
 budgets, clock latency and insertion, power and IR, supplies, scan, resets
 and test mode.
 
+## make signoff at ae8f287 and the steps by hand after it
+
+This section stood in the README at a54744b. Its figures come from one `make signoff` in a clean clone of
+ae8f287 with an empty build folder, at 8 threads, started at 14:08 UTC on
+this 15-core, 47 GB machine, and from steps run by hand in the same folder
+after it (runs/top_backend.rst and runs/eco.rst, sections on ae8f287).
+
+| step | result |
+|---|---|
+| `slice_route`, `top_route` | 2,753 s and 3,152 s; the top's repair after routing in three rounds, setup +36.0 ps |
+| `power_sources` | the slice's points as before; the top's at the chip's M8 crossings, 551 VDD and 560 VSS points |
+| `slice_signoff` | `eamt_slice` SIGNOFF PASS, 27 passed: setup +32.3 ps, hold +2.1 ps at FF, 38.07 mW, IR 0.53%; recorded; `--release` PASS, 28 passed |
+| `eco_slice`, `eco_slice_signoff` | 0 of 28,974 cells changed; `eamt_slice-eco` SIGNOFF PASS; recorded; `--release` PASS, 29 passed |
+| `top_signoff` | FAIL: `power` and `ir` stopped on a `power.macro_mw` entry for an SRAM that only the slices hold, and `slack` failed hold by 0.45 ps; run again by hand with 53dc6e8's configuration (below) |
+| `eco_top` | FAIL: the router stopped with DRT-0218 on a held net let go in the second scratch round; run again by hand with 2d3d8f3 (below) |
+| `flat_timing` | FAIL: the top's parasitics were gone, since the corrected sign-off run had emptied its folder; run again by hand (below) |
+| `slvt_top`, `outline_top`, `eco_top_signoff`, `eco_count`, `flat_timing_eco`, `handoff`, `pictures` | not run, for want of the steps above; run by hand (below) |
+| reset, scan flush, SLVT and outline of the slice, `stage_hashes` | passed |
+
+By hand, in the same folder:
+
+| step | result |
+|---|---|
+| top sign-off, 53dc6e8's configuration, `--record` | `eamt_top` SIGNOFF FAIL, 27 passed, failed `slack`: setup +36.0 ps, hold -0.45 ps at FF on `key3_addr[70]` into `u_slice3` (five key inputs, behind their LVT port buffers); 160.14 mW; IR 1.90% (VSS, at u_slice3) at the M8 crossings; no DRC marker; in signoff/pending |
+| flat timing | FLAT PASS: SS setup +36.0 ps, hold +19.9 ps, insertion at most 533.0 ps, skew 53.2 ps; FF setup +304.1 ps, hold +3.0 ps |
+| SLVT share and outline of the top | VT PASS 7.5% (932 of 12,353 cells), OUTLINE PASS |
+| `make eco-top` with 2d3d8f3 | the held route's misses went to the rule check's scratch rounds: 1, 4 and 0 markers against held nets; 1,088 of 12,353 cells changed |
+| the ECO's hold swap with 6f32c97's 10 ps margin, its slack report and GDS step | 44 key port buffers and one hold cell to RVT; 1,132 of 12,353 cells changed (9.16%), `eco_count` ECO PASS |
+| ECO top sign-off, `--record` | `eamt_top-eco` SIGNOFF PASS, 29 passed (`frozen`, `routing`, `drc` and `lvs` among them): setup +12.7 ps (`key3_valid` into `u_slice3`), hold +2.3 ps at FF (`key3_addr[70]` into `u_slice3`), 162.71 mW, IR 1.90% at the M8 crossings, no DRC marker; recorded; `--release` PASS, 30 passed |
+| flat timing of the ECO revision | FLAT PASS: SS setup +13.8 ps, hold +19.9 ps, insertion at most 533.0 ps, skew 53.2 ps; FF setup +207.8 ps, hold +3.0 ps; the SS miss of 73e2689 (-21.3 ps on `key2_addr[8]`) is gone |
+| `make handoff`, `make pictures`, stage hashes | HANDOFF PASS, 44 views (runs/handoff_manifest_ae8f287.txt); the pictures under runs/; 92 hashes (runs/stage_hashes_ae8f287.txt) |
+
+9d7b0ac gives the base top's route a hold step like the ECO's: on a copy of
+this run's routed top it moved 26 key port buffers to RVT, and sign-off on
+that copy passed `slack` (setup +36.0 ps, hold +2.3 ps), DRC and every
+other check of the layout; `levels` and `record` failed there only because
+the copy held no sign-off run of the slice. It has not run in a
+`make signoff`.
+
+So the slice and the slice's ECO sign off and pass `--release`; the base
+top misses hold by 0.45 ps in its recorded run; the top's ECO signs off, recorded, and passes `--release`; its
+database, finished by hand, is the one that `make eco-top` at 6f32c97
+builds in one go on that base (the same stage hashes, runs/eco.rst).
+No `make signoff` has passed every step, release 1.1 is not made or tagged,
+and release 1.0 (tag `v1.0`, 06b2cf7) stands, with its figures in
+runs/history.md.
