@@ -1035,8 +1035,10 @@ port buffer and the channel, which take 50 ps together (about 40 ps for an LVT
 BUFx4 into 10 fF at SS, from the kit's Liberty, and a wire of at most 12 um).
 The top's port buffers are therefore the LVT BUFx4. The threshold swaps after
 the top's route may move one to the RVT BUFx4 where a key misses hold at FF
-and keeps 10 ps of setup, which makes that port faster to hold than the
-derivation needs and slower than it assumes only where setup can afford it.
+and keeps 10 ps of setup; the buffer and channel then still take under 50 ps
+at SS. The top's hold repair may also put a hold cell ahead of a port buffer,
+which this derivation does not count (Measured figures, Key ports at the
+top).
 The table-write bus and the slice's ``rst_n`` come from a top register in the
 channel beside the slice. Their 300 ps hold that register's clock-to-output,
 under 100 ps at SS, and the buffered wire along the slice's south edge. The
@@ -1166,7 +1168,8 @@ Routed timing and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level's whole ``signoff run`` on its routed database and GDS, with parasitics
-extracted afresh, both modes and the SS, TT and FF corners.
+extracted afresh, both modes and the SS, TT and FF corners, in ``make signoff``
+from a clean checkout of b927ff1 (runs/top_backend.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1175,32 +1178,73 @@ extracted afresh, both modes and the SS, TT and FF corners.
      - ``eamt_slice``
      - ``eamt_top``
    * - verdict
-     - SIGNOFF OPEN, 26 checks passed, ``ir`` open
-     - SIGNOFF FAIL, 22 checks passed, ``slack``, ``electrical``, ``clocks``, ``gatesim``, ``drc`` and ``lvs`` on signoff/pending, ``levels`` open with the slice
+     - SIGNOFF PASS, 27 checks; ``--release`` PASS
+     - SIGNOFF PASS, 28 checks; ``--release`` PASS
    * - setup slack at SS, hold slack at FF
-     - +41.9 ps, +2.4 ps
-     - -99.9 ps, -21.0 ps at SS and -4.8 ps at FF
-   * - clock insertion at SS (mean arrival), skew at ports
-     - 279.1 ps, 31.1 ps
-     - 572.6 ps with the slices' insertion, 108.8 ps
+     - +32.3 ps, +2.1 ps
+     - +36.0 ps, +2.3 ps
+   * - clock at SS: mean arrival at the port registers, their skew
+     - 238.8 ps, 18.1 ps
+     - 504.0 ps, 17.2 ps (``clk``)
    * - static IR drop, limit
-     - 1.04% VSS and 1.00% VDD with the R9 sources, 1.0%
-     - 1.50%, 2.0%
+     - 0.53% (VSS) at the top's M7 crossings, 1.0%
+     - 1.90% (VSS) at the chip's M8 crossings, 2.0%
    * - power, workload run at TT
-     - 43.2 mW
-     - 181.3 mW with the four slices
-   * - run
-     - runs/slice_backend.rst
-     - runs/top_backend.rst
+     - 38.07 mW
+     - 160.14 mW with the four slices
 
-The slice's own clock tree gives 245 to 317 ps of insertion at SS and 159 to
-217 ps at FF, against the 300 ps of the split in Clocking, and
-misses it. Timed flat in sta with both levels'
-netlists and extracted parasitics (``make flat-timing``), the hierarchy misses at
-SS: setup -113.1 ps, hold -21.0 ps, insertion up to 619.1 ps against 595 ps and
-skew 108.8 ps against 100 ps, with the top tree reaching the slice pins in 271.6
-to 287.0 ps against 270 ps. At FF setup has +209.8 ps, hold misses by 9.0 ps,
-and insertion is at most 432.0 ps with 69.5 ps of skew.
+The slice's clock tree gives 200.2 to 267.4 ps of insertion at SS and 142.3
+to 197.4 ps at FF in its views, within the 300 ps of the split in Clocking.
+Timed flat in sta with both levels' netlists and extracted parasitics (``make
+flat-timing``, the same run), the hierarchy has at SS setup +36.0 ps, hold
++19.9 ps, insertion at most 533.0 ps against 595 ps and skew 53.2 ps against
+100 ps, and at FF setup +304.1 ps, hold +3.0 ps, insertion at most 404.0 ps
+and skew 47.6 ps. The first routed sign-off runs, which missed, are in
+runs/slice_backend.rst and runs/top_backend.rst.
+
+Key ports at the top
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/port_channel.tcl`` gives, for each of the 516 key inputs of the
+routed top, the delay at SS from the port to the slice's pin (the worse of
+rise and fall), on the results of ``make signoff`` at b927ff1
+(runs/key_ports_b927ff1_base.txt and runs/key_ports_b927ff1_eco.txt), by the
+first cell behind the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first cell behind the port
+     - base: ports, delay
+     - ECO: ports, delay
+   * - port buffer, LVT BUFx4
+     - 245, 34.4 to 38.4 ps
+     - 225, 34.4 to 38.4 ps
+   * - port buffer, RVT BUFx4 (threshold swaps for hold)
+     - 26, 44.7 to 48.3 ps
+     - 44, 44.6 to 48.3 ps
+   * - port buffer, LVT BUFx4f (the ECO's repair)
+     - none
+     - 2, 27.8 to 28.2 ps
+   * - hold cell ahead of the LVT port buffer, HB4xp67
+     - 226, 142.7 to 152.5 ps
+     - 228, 116.4 to 152.5 ps
+   * - hold cell ahead of the LVT port buffer, BUFx2
+     - 19, 63.0 to 207.7 ps
+     - 17, 63.0 to 192.0 ps
+
+Where the port buffer is the only cell, the key stays within the 50 ps of
+Port budgets, behind the RVT buffers too.
+The hold repair puts a hold cell ahead of the port buffer on 245 of the 516
+keys (245 in the ECO revision too), where the slice's hold constraint at FF
+asks for more delay than the buffer gives with the keys' minimum input delay
+of 0. Those keys reach the slice's pin up to 208 ps after the port, so the
+50 ps of the derivation does not hold for them: at the slice's pin they
+arrive up to 158 ps (base) and 142 ps (ECO) later than the slice's key budget
+allows. The slice's
+closure against its budget therefore does not cover them; the top's
+sign-off does, with the slice's own setup constraint at each pin in its
+views (top setup +36.0 ps, ECO +12.7 ps).
 
 ECO result route
 ~~~~~~~~~~~~~~~~

@@ -151,11 +151,16 @@ to C8).
 
 Open (signoff/pending is empty):
 
-- the 26 key port buffers that the base top's route moves to RVT for hold,
-  and the 18 more that the top's ECO moves (44 in the ECO revision), stand
-  against the port-budget derivation's LVT buffer; each keeps 10 ps of setup
-  at SS, but the slice's key budgets then rest on the top's timing with that
-  buffer, not on the derivation;
+- the key ports' budgets: the 26 key port buffers that the base top's
+  route moves to RVT for hold (44 in the ECO revision) take 44.6 to 48.3 ps
+  with their channel at SS, within the derivation's 50 ps, against 34.4 to
+  38.4 ps for the LVT ones; but 245 of the 516 keys have a hold cell from
+  the top's hold repair ahead of their port buffer and take 63 to 208 ps,
+  so at the slice's pin they arrive up to 158 ps after the slice's key
+  budget. The slice's closure to its budget does not cover those keys; the
+  top's sign-off with the slice's views does (setup +36.0 ps, ECO +12.7 ps).
+  `scripts/port_channel.tcl` on the b927ff1 results, doc/spec.rst (Measured
+  figures, Key ports at the top);
 - repeatability: the ae8f287 and b927ff1 builds have the same hashes for
   every stage whose flow did not change between them, and the top's hold
   step gave the same database at 4 and at 8 threads (runs/repeatability.rst);
