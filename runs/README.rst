@@ -712,6 +712,16 @@ the die.
      - 0 (sign-off ``drc``)
      - 209.736 x 574.56
      - top_backend.rst, eco.rst, repeatability.rst
+   * - ``make signoff`` at b927ff1 again, second clean clone, 8 threads
+     - both
+     - all 25 steps PASS; the same stage hashes but the dated intermediate GDS, the same recorded rows and hand-off sums
+     - +36.0 (top), +12.7 (ECO top), +32.3 (slice)
+     - 0
+     - 2.3 (top), 2.3 (ECO top), 2.1 (slice)
+     - none
+     - 0 (sign-off ``drc``)
+     - 209.736 x 574.56
+     - repeatability.rst
    * - testbench and mutants
      - both
      - RTL

@@ -186,3 +186,25 @@ ae8f287 base but for the threshold flavour of 192 filler and decap cells
 list the same sums for every view of the slice and of both revisions, and
 differ for the base top's GDS, netlist, Liberty and SPEF, and for the ECO
 top's GDS.
+
+make signoff at b927ff1, built twice
+------------------------------------
+
+A second clean clone of b927ff1 ran ``make signoff`` at 8 threads from 21:29
+UTC, with the CI run beside it until 21:40, as in the first run. Its steps
+ended: ``slice_route`` 22:08 (2,381 s), ``top_route`` 22:51 (2,390 s),
+``top_signoff`` 23:12 (SIGNOFF PASS, 28 passed), ``eco_top`` 23:19,
+``eco_top_signoff`` 23:35 (SIGNOFF PASS, 29 passed), ``flat_timing_eco`` 23:37 (FLAT PASS, SS setup +13.8 ps) and
+``stage_hashes`` 23:40: all 25 steps passed, in 2 h 11 min. Its
+recorded sign-off runs wrote the same rows to runs/signoff.csv as the first
+run's. scripts/stage_hashes.sh on its build folder against
+runs/stage_hashes_b927ff1.txt:
+
+.. code-block:: text
+
+   all 92 files the same, but the four dated intermediate GDS files
+   (flow/eamt_slice, flow/eamt_top, eco/eamt_slice and eco/eamt_top 6_1_merged.gds)
+
+Its hand-off manifest is the same file as runs/handoff_manifest_b927ff1.txt,
+all 44 sums equal, and ``make pictures`` wrote the same six files. So the
+release's build repeats whole at 8 threads, hand-off included.

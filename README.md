@@ -42,10 +42,12 @@ b927ff1 change only records and documents. All 25 steps passed, in 2 h 1 min:
 | `eamt_top` | SIGNOFF PASS, 29 passed |
 | `eamt_top_eco` | SIGNOFF PASS, 30 passed |
 
-signoff/pending is empty. The stage hashes equal those of the ae8f287 build
-for every result of the slice and the slice's ECO and for the top up to its
-repair after routing, the stages whose flow did not change
-(runs/repeatability.rst). Release 1.0 (tag `v1.0`, 06b2cf7) and the builds
+signoff/pending is empty. A second `make signoff` of b927ff1 in another
+clean clone passed all 25 steps with the same stage hashes (but for the
+dated intermediate GDS files), recorded figures and hand-off sums. The stage
+hashes also equal those of the ae8f287 build for every result of the slice
+and the slice's ECO and for the top up to its repair after routing, the
+stages whose flow did not change (runs/repeatability.rst). Release 1.0 (tag `v1.0`, 06b2cf7) and the builds
 between the two releases are in runs/history.md.
 
 ## Changes in release 1.1
@@ -161,10 +163,12 @@ Open (signoff/pending is empty):
   top's sign-off with the slice's views does (setup +36.0 ps, ECO +12.7 ps).
   `scripts/port_channel.tcl` on the b927ff1 results, doc/spec.rst (Measured
   figures, Key ports at the top);
-- repeatability: the ae8f287 and b927ff1 builds have the same hashes for
-  every stage whose flow did not change between them, and the top's hold
-  step gave the same database at 4 and at 8 threads (runs/repeatability.rst);
-  b927ff1 itself has been built once;
+- repeatability is shown at 8 threads only: a second `make signoff` of
+  b927ff1 in another clean clone (21:29 to 23:40 UTC, all 25 steps passed)
+  gave the same stage hashes but for the four dated intermediate GDS files,
+  the same recorded figures and the same hand-off sums; the top's hold step
+  gave the same database at 4 threads too, and other thread counts have not
+  been tried for the whole build (runs/repeatability.rst);
 - the run time: the passing `make signoff` at b927ff1 took 2 h 1 min at 8
   threads, with the CI run beside it for its first 10 minutes. Running
   `--release` runs beside a `make signoff` needed more than the machine's
